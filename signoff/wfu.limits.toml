@@ -78,3 +78,7 @@ min = 1.0
 [[goal]]
 figure = "bench_issue_rate"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"                 # outline at RTL freeze: 53% utilization, 1.5:1 long east-west
+max = 16600                             # core 152.28 x 101.52 um with a 2.16 um margin: 156.6 x 105.84 um
