@@ -247,13 +247,13 @@ $(CHECK_NETLIST): $(CHECK_DESIGN) checks/netlist.tcl checks/read_design.tcl
 	mkdir -p $(@D)
 	CHECK_DESIGN=$< CHECK_NETLIST=$@ $(LAYOUT) checks/netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(CELL_MODELS): $(BUILD)/synth.v $(CHECK_NETLIST) tests/cell_models.py
+$(CELL_MODELS): $(BUILD)/synth.v $(CHECK_NETLIST) tests/cell_models.py tools/checks.mk tools/cell_models.tcl
 	python3 tests/cell_models.py --netlist $(BUILD)/synth.v --netlist $(CHECK_NETLIST) \
-	  $(addprefix --extra ,$(GATE_MODELS)) --out $@
+	  $(addprefix --extra ,$(GATE_MODELS)) --writer "$(CELL_MODEL_WRITER)" --out $@
 
 scan-sim: $(CHECK_NETLIST) $(CELL_MODELS)
 	python3 checks/scan_sim.py --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) $(addprefix --extra ,$(BENCH_MODELS)) \
-	  --work $(CHECKS)/scan --threads $(THREADS)
+	  --simulator "$(SCAN_SIM)" --work $(CHECKS)/scan
 
 fourstate: $(BUILD)/synth.v $(CHECK_NETLIST) $(CELL_MODELS)
 	python3 checks/fourstate.py --netlist $(BUILD)/synth.v --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) \

@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -132,36 +133,37 @@ def trace_chains(ports, instances, aliases, outputs):
     return chains, len(scan_flops) - len(on_chain)
 
 
-def build_bench(args, work):
-    sources = [args.models] + args.extra + [args.netlist, args.bench]
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-TIMESCALEMOD", "--top-module", "scan_tb", "--Mdir", os.path.join(work, "obj"), "-o", "bench",
-               "-j", str(args.threads), "--x-initial", "unique", "--x-assign", "unique", "-CFLAGS", "-O0"] + sources
-    with open(os.path.join(work, "build.log"), "w") as log:
-        run = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    if run.returncode != 0:
-        raise CheckError(f"the bench did not build (exit {run.returncode}); see {work}/build.log")
-    return os.path.join(work, "obj", "bench")
-
-
-def run_bench(binary, work, cycles, seed):
-    dump = os.path.join(work, "shift.txt")
+def simulate(args, cycles):
+    files = os.path.join(args.work, "files.f")
+    with open(files, "w") as stream:
+        for path in [args.models] + args.extra + [args.netlist, args.bench]:
+            stream.write(os.path.abspath(path) + "\n")
+    dump = os.path.join(args.work, "shift.txt")
     if os.path.exists(dump):
         os.remove(dump)
-    command = [binary, f"+verilator+seed+{seed}", "+verilator+rand+reset+2", f"+cycles={cycles}", f"+dump={dump}"]
-    with open(os.path.join(work, "run.log"), "w") as log:
-        run = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=600)
+    log = os.path.join(args.work, "sim.log")
+    command = shlex.split(args.simulator) + [files, f"+cycles={cycles}", f"+dump={dump}"]
+    with open(log, "w") as stream:
+        run = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=600)
     if run.returncode != 0:
-        raise CheckError(f"the bench ended with {run.returncode}; see {work}/run.log")
+        raise CheckError(f"the bench ended with {run.returncode}; see {log}")
+    if not os.path.isfile(dump):
+        raise CheckError(f"the bench wrote no {dump}; see {log}")
+
+    # scan_out is unknown until each chain has flushed, so only the driven word must be known
     rows = []
     for number, line in enumerate(open(dump), 1):
         words = line.split()
-        if len(words) != 2 or not all(re.fullmatch(r"[0-9a-f]{4}", word) for word in words):
+        if len(words) != 2 or not re.fullmatch(r"[01]{16}", words[0]) or not re.fullmatch(r"[01xzXZ]{16}", words[1]):
             raise CheckError(f"{dump} line {number} is not two 16-bit words: {line.strip()}")
-        rows.append((int(words[0], 16), int(words[1], 16)))
+        rows.append(tuple(words))
     if len(rows) != cycles:
         raise CheckError(f"{dump} holds {len(rows)} cycles, {cycles} were run")
     return rows
+
+
+def bits(rows, column, index):
+    return [int(row[column][15 - index]) if row[column][15 - index] in "01" else None for row in rows]
 
 
 def mismatches(driven, seen, length, invert):
@@ -185,9 +187,8 @@ def main():
     parser.add_argument("--extra", action="append", default=[], help="clock gate, macro and package models")
     parser.add_argument("--bench", default="tests/scan_tb.sv")
     parser.add_argument("--top", default="wfu")
+    parser.add_argument("--simulator", required=True, help="simulator command, to which the file list and plusargs are appended")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     start = time.time()
 
@@ -203,10 +204,9 @@ def main():
         if unchained:
             raise CheckError(f"{unchained} scan flops are on no chain")
 
-        binary = build_bench(args, args.work)
         longest = max(length for length, _ in chains)
         cycles = longest + CHECKED_BITS
-        rows = run_bench(binary, args.work, cycles, args.seed)
+        rows = simulate(args, cycles)
     except (CheckError, OSError, subprocess.TimeoutExpired) as error:
         print(f"FAIL scan shift: {error}")
         return 1
@@ -214,8 +214,8 @@ def main():
     failed = 0
     print(f"{'chain':>5} {'flops':>6} {'inversions':>10} {'bits checked':>12}  result")
     for index, (length, inversions) in enumerate(chains):
-        driven = [(row[0] >> index) & 1 for row in rows]
-        seen = [(row[1] >> index) & 1 for row in rows]
+        driven = bits(rows, 0, index)
+        seen = bits(rows, 1, index)
         invert = inversions & 1
         wrong = mismatches(driven, seen, length, invert)
         checked = cycles - length + 1
@@ -224,7 +224,8 @@ def main():
         else:
             failed += 1
             fit = best_fit(driven, seen, longest + 64)
-            result = f"FAIL, {wrong} bits wrong"
+            unknown = sum(1 for bit in seen[length - 1:] if bit is None)
+            result = f"FAIL, {wrong} bits wrong" + (f" ({unknown} unknown)" if unknown else "")
             if fit and fit[0] == 0:
                 result += f"; it shifts as {fit[1]} flops with {'odd' if fit[2] else 'even'} inversion"
         print(f"{index:>5} {length:>6} {inversions:>10} {checked:>12}  {result}")

@@ -5,6 +5,7 @@ import argparse
 import glob
 import os
 import re
+import shlex
 import subprocess
 import sys
 
@@ -43,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--extra", action="append", default=[], help="hand-written models and macro models")
+    parser.add_argument("--writer", required=True, help="model writer, to which the output and the Liberty files are appended")
     parser.add_argument("--out", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--vt", default="LVT,SLVT")
@@ -52,14 +54,18 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"FAIL cell models: {path} is missing")
 
-    # The clock gate is described by a state table, which read_liberty skips, so its model
-    # comes from the testbench's own cells among the extra files.
-    commands = [f"read_liberty -ignore_miss_func {path}" for path in liberty_files(args.platform, args.vt.split(","), "TT")]
-    commands.append(f"write_verilog -noattr {args.out}")
+    # The clock gate is described by a state table, from which synthesis writes no model, so its
+    # model comes from the testbench's own cells among the extra files.
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    run = subprocess.run(["yosys", "-q", "-p", "; ".join(commands)], capture_output=True, text=True)
+    if os.path.exists(args.out):
+        os.remove(args.out)
+    command = shlex.split(args.writer) + [args.out] + liberty_files(args.platform, args.vt.split(","), "TT")
+    try:
+        run = subprocess.run(command, capture_output=True, text=True)
+    except OSError as error:
+        sys.exit(f"FAIL cell models: {error}")
     if run.returncode != 0 or not os.path.isfile(args.out):
-        sys.exit(f"FAIL cell models: yosys ended with {run.returncode}\n{run.stderr[-2000:]}")
+        sys.exit(f"FAIL cell models: the writer ended with {run.returncode}\n{(run.stdout + run.stderr)[-2000:]}")
 
     netlist_modules = declared_modules(args.netlist)
     missing = used_masters(args.netlist) - declared_modules([args.out] + args.extra) - netlist_modules

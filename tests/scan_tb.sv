@@ -62,7 +62,7 @@ module scan_tb;
       #5;
       clk = 1'b0;
       hclk = 1'b0;
-      $fwrite(dump, "%04h %04h\n", scan_in, scan_out);
+      $fwrite(dump, "%016b %016b\n", scan_in, scan_out);
     end
     $fclose(dump);
     $finish;
