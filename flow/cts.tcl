@@ -85,7 +85,62 @@ foreach inst [$block getInsts] {
   }
 }
 puts "leaf buffers: [llength $leaves]"
+
+# core strap pairs on M5
+# Each pair is a VSS strap and the VDD strap beside it, given by the centre between them and
+# the span of rows that they cross. The register-file grids use wider straps and are left out.
+set core_strap_width [expr {round(0.12 * $dbu)}]
+set strap_boxes {}
+foreach net {VSS VDD} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] != $core_strap_width} continue
+      lappend strap_boxes [list $net [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set strap_pairs {}
+foreach vss $strap_boxes {
+  lassign $vss net lx ux ly uy
+  if {$net ne "VSS"} continue
+  foreach vdd $strap_boxes {
+    lassign $vdd other vdd_lx vdd_ux vdd_ly vdd_uy
+    if {$other ne "VDD" || $vdd_lx <= $ux || $vdd_lx - $ux > $core_strap_width} continue
+    lappend strap_pairs [list [expr {($lx + $vdd_ux) / 2}] [expr {max($ly, $vdd_ly)}] [expr {min($uy, $vdd_uy)}]]
+  }
+}
+puts "core strap pairs on M5: [llength $strap_pairs]"
+
+# Each register-file clock buffer draws about 40 uA at the virus load, more than any cell near
+# it. It is put across the first core strap pair outside the macro's halo, so that its supply
+# pins sit on the strap vias and its current does not run along the rails of the cells between
+# the halo and that strap.
+proc strap_beside {pairs edge y side} {
+  set best ""
+  set best_distance 1e12
+  foreach pair $pairs {
+    lassign $pair centre ly uy
+    if {$y < $ly || $y > $uy} continue
+    set distance [expr {$side * ($centre - $edge)}]
+    if {$distance < 0 || $distance >= $best_distance} continue
+    set best $centre
+    set best_distance $distance
+  }
+  return $best
+}
+
+# row whose span holds a height, so that a fixed cell is put on a legal row in its orientation
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} { return $row }
+  }
+  error "no row at y $y"
+}
+
 set halo 1.08
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_lx [[$block getCoreArea] xMin]
 foreach macro $macros {
   set name [$macro getName]
   set pin_box [[$macro findITerm rclk] getBBox]
@@ -109,14 +164,24 @@ foreach macro $macros {
     [$macro findITerm $pin] connect $net
   }
   set box [$macro getBBox]
+  set width [[$buffer getMaster] getWidth]
   if {[$macro getOrient] eq "MY"} {
-    set x [expr {[$box xMax] + round($halo * $dbu)}]
+    set side 1
+    set edge [expr {[$box xMax] + round($halo * $dbu) + $width / 2}]
   } else {
-    set x [expr {[$box xMin] - round($halo * $dbu) - [[$buffer getMaster] getWidth]}]
+    set side -1
+    set edge [expr {[$box xMin] - round($halo * $dbu) - $width / 2}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s: on %s beside leaf %s, %.1f um away" $name [$parent getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  set centre [strap_beside $strap_pairs $edge $pin_y $side]
+  if {$centre eq ""} { error "no core strap pair beside $name" }
+  set x [expr {$core_lx + round(($centre - $width / 2 - $core_lx) / double($site_width)) * $site_width}]
+  set row [row_at $pin_y]
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x [[$row getBBox] yMin]
+  $buffer setPlacementStatus FIRM
+  puts [format "%s: on %s beside leaf %s, %.1f um away, buffer centred at x %.3f on the strap pair at %.3f" \
+    $name [$parent getName] [$nearest getName] [expr {$best / double($dbu)}] \
+    [expr {($x + $width / 2) / double($dbu)}] [expr {$centre / double($dbu)}]]
 }
 global_connect
 detailed_placement
