@@ -27,7 +27,7 @@ FUNC_SDC := constraints/func.sdc
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan place cts route final gds picture check clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds picture check clean FORCE
 all: gds
 
 synth: $(BUILD)/synth.v
@@ -35,6 +35,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: doc/layout.png
@@ -50,7 +51,7 @@ rm -f $(1).new
 endef
 
 $(BUILD)/keys/synth: FORCE
-	@$(call content_key,$@,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,SETS=$(SETS) $(TOOL_SETTINGS))
+	@$(call content_key,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,SETS=$(SETS) $(TOOL_SETTINGS))
 
 $(BUILD)/keys/floorplan: $(BUILD)/synth.v FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,UTILIZATION=$(UTILIZATION) ASPECT_RATIO=$(ASPECT_RATIO) CORE=$(CORE_WIDTH)x$(CORE_HEIGHT) $(TOOL_SETTINGS))
@@ -64,7 +65,10 @@ $(BUILD)/keys/cts: $(BUILD)/place.odb FORCE
 $(BUILD)/keys/route: $(BUILD)/cts.odb FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/route.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
 
-$(BUILD)/keys/final: $(BUILD)/route.odb FORCE
+$(BUILD)/keys/eco: $(BUILD)/route.odb FORCE
+	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/eco.tcl,THREADS=$(BACKEND_THREADS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(TOOL_SETTINGS))
+
+$(BUILD)/keys/final: $(BUILD)/eco.odb FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/final.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
 
 # synthesis
@@ -103,10 +107,23 @@ $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/keys/route
 	STAGE_DB=$(BUILD)/route.odb STAGE_DEF=$(BUILD)/route.def STAGE_REPORTS=$(BUILD)/reports \
 	$(LAYOUT) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
 
+# last fixes on the routed database
+# Setup at SS and hold at FF below these margins (ps), and any slew, capacitance or fanout
+# violation, are repaired in place and only the touched nets are routed again.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+
+$(BUILD)/eco.odb $(BUILD)/eco.def &: $(BUILD)/keys/eco
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	ROUTE_DB=$(BUILD)/route.odb ROUTE_DEF=$(BUILD)/route.def SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	STAGE_DB=$(BUILD)/eco.odb STAGE_DEF=$(BUILD)/eco.def STAGE_REPORTS=$(BUILD)/reports \
+	$(LAYOUT) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+
 # routed database, netlist and parasitics
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/keys/final
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	ROUTE_DB=$(BUILD)/route.odb SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
+	ROUTE_DB=$(BUILD)/eco.odb SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
 	STAGE_DB=$(BUILD)/final.odb STAGE_DEF=$(BUILD)/final.def STAGE_NETLIST=$(BUILD)/final.v \
 	STAGE_SPEF=$(BUILD)/final.spef STAGE_REPORTS=$(BUILD)/reports \
 	$(LAYOUT) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
