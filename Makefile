@@ -191,6 +191,28 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds: $(VIEWS)/$(
 	mkdir -p $(VIEWS)
 	cp $< $@
 
+# worst paths, endpoints near their limit and directory read paths of the routed design
+# One session for each mode and corner. The summary takes setup from the slow corner and
+# hold from the fast one, and sets the worst slacks beside those of the last sign-off run.
+PATHS := $(BUILD)/reports/paths
+PATH_MARGIN_PS := 50
+PATH_SESSIONS := func/ss func/ff shift/ss shift/ff
+PATH_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+
+$(PATHS)/%/setup.rpt $(PATHS)/%/hold.rpt $(PATHS)/%/lookup.rpt $(PATHS)/%/setup_ends.rpt $(PATHS)/%/hold_ends.rpt $(PATHS)/%/units.tsv: \
+  $(BUILD)/final.odb $(BUILD)/final.spef flow/setup.tcl flow/path_report.tcl constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	PATH_DB=$(BUILD)/final.odb PATH_SPEF=$(BUILD)/final.spef PATH_SDC=constraints/$(word 1,$(subst /, ,$*)).sdc \
+	PATH_CORNER=$(word 2,$(subst /, ,$*)) PATH_MARGIN=$(PATH_MARGIN_PS) PATH_REPORTS=$(@D) \
+	$(LAYOUT) flow/path_report.tcl > $(@D)/path_report.log 2>&1 || { tail -20 $(@D)/path_report.log; exit 1; }
+
+.PHONY: paths
+paths: $(PATH_SESSIONS:%=$(PATHS)/%/setup.rpt)
+	python3 checks/path_units.py --margin $(PATH_MARGIN_PS) \
+	  --paths $(addprefix $(PATHS)/,func/ss/setup.rpt func/ff/hold.rpt shift/ss/setup.rpt shift/ff/hold.rpt func/ss/lookup.rpt) \
+	  --ends $(addprefix $(PATHS)/,func/ss/setup_ends.rpt func/ff/hold_ends.rpt shift/ss/setup_ends.rpt shift/ff/hold_ends.rpt) \
+	  $(if $(PATH_SIGNOFF),--signoff $(PATH_SIGNOFF)) | tee $(PATHS)/summary.txt
+
 # floorplan and scan targets on the placed design
 check: $(BUILD)/place.def
 	python3 checks/floorplan_check.py --def $(BUILD)/place.def --utilization $(UTILIZATION) \

@@ -119,6 +119,7 @@ foreach corner $corners {
   set high -1e30
   foreach pin [dict keys $sinks] {
     set late [arrival $pin clk $corner]
+    lappend times(clk,$corner) $late
     if {$late < $low} { set low $late; set earliest $pin }
     if {$late > $high} { set high $late; set latest $pin }
   }
@@ -127,6 +128,23 @@ foreach corner $corners {
   if {$verdict ne "ok"} { incr failed }
   puts [format "clk at %s: insertion %.1f ps (limit %g) at %s, skew %.1f ps (limit %g) from %s, %s" \
     $corner $high $insertion_limit $latest $skew $skew_limit $earliest $verdict]
+}
+
+# insertion spread of both clocks
+lassign [clock_network hclk] inputs sinks
+if {![dict size $sinks]} { fail "hclk reaches no sink" }
+foreach corner $corners {
+  foreach pin [dict keys $sinks] {
+    lappend times(hclk,$corner) [arrival $pin hclk $corner]
+  }
+}
+foreach clock {clk hclk} {
+  foreach corner $corners {
+    set values $times($clock,$corner)
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%s insertion at %s: min %.1f mean %.1f max %.1f ps over %d sinks" $clock $corner \
+      [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
 }
 
 # clock slew at the typical corner
