@@ -337,3 +337,6 @@ signoff: gds views
 signoff-run:
 	mkdir -p $(BUILD)/logs
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)
+
+# hand-off folder and committed views
+include handoff.mk

@@ -29,3 +29,14 @@ set_propagated_clock [all_clocks]
 
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(MODEL_LIB)
+
+# first line
+# The writer's stamp names the tool and its build, so a line that names the make target takes
+# its place.
+set channel [open $::env(MODEL_LIB)]
+set text [read $channel]
+close $channel
+regsub {^/\*[^\n]*generated-by:[^\n]*\*/\n} $text {} text
+set channel [open $::env(MODEL_LIB) w]
+puts -nonewline $channel "/* Written by make views for the $tag corner (flow/timing_model.tcl); do not edit. */\n$text"
+close $channel

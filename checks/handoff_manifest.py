@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off folder: each file's SHA-256, the commit and the sign-off run it comes from."""
+
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import subprocess
+import sys
+
+
+class CheckError(Exception):
+    pass
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def git(*args):
+    try:
+        return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise CheckError(f"git {' '.join(args)} failed: {error}")
+
+
+def read_run(folder):
+    path = os.path.join(folder, "report.json")
+    try:
+        with open(path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        raise CheckError(f"{path} is unreadable ({error})")
+    for key in ("name", "version", "verdict", "inputs"):
+        if not report.get(key):
+            raise CheckError(f"{path} has no {key}")
+    if report["verdict"] != "PASS":
+        raise CheckError(f"{path} has the verdict {report['verdict']}, not PASS")
+    if report.get("not_run"):
+        raise CheckError(f"{path} left out {', '.join(report['not_run'])}")
+    stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    return path, report, stamp.strftime("%Y-%m-%dT%H:%M:%SZ"), digest(path)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--folder", required=True, help="hand-off folder")
+    parser.add_argument("--run", required=True, help="output folder of the whole sign-off run")
+    parser.add_argument("--signed", action="append", default=[], metavar="INPUT=FILE",
+                        help="a file that must equal an input of the sign-off run; may be repeated")
+    parser.add_argument("--out", required=True, help="manifest to write")
+    parser.add_argument("files", nargs="+", help="files of the folder, relative to it")
+    args = parser.parse_args()
+
+    # a failed collection leaves no manifest behind
+    if os.path.exists(args.out):
+        os.remove(args.out)
+
+    try:
+        report_path, report, stamp, report_digest = read_run(args.run)
+
+        # the hand-off must hold what the sign-off run judged
+        for pair in args.signed:
+            name, _, path = pair.partition("=")
+            if name not in report["inputs"]:
+                raise CheckError(f"{report_path} lists no input {name}")
+            if digest(path) != report["inputs"][name]:
+                raise CheckError(f"{path} differs from {name} as the sign-off run read it")
+
+        listed = sorted(set(args.files))
+        rows = []
+        for name in listed:
+            path = os.path.join(args.folder, name)
+            if not os.path.isfile(path):
+                raise CheckError(f"{path} is missing")
+            rows.append((digest(path), os.path.getsize(path), name))
+
+        manifest = os.path.relpath(args.out, args.folder)
+        present = set()
+        for root, _, names in os.walk(args.folder):
+            for name in names:
+                present.add(os.path.relpath(os.path.join(root, name), args.folder))
+        stale = sorted(present - set(listed) - {manifest, manifest + ".new"})
+        if stale:
+            raise CheckError(f"{args.folder} holds files that are not part of the hand-off: {', '.join(stale[:5])}; "
+                             "remove the folder and collect it again")
+
+        commit = git("rev-parse", "HEAD").strip()
+        changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+    except (CheckError, OSError) as error:
+        print(f"FAIL handoff: {error}")
+        return 1
+
+    tree = f"dirty, {len(changed)} changed or untracked paths" if changed else "clean"
+    with open(args.out + ".new", "w") as out:
+        out.write(f"# commit\t{commit}\t{tree}\n")
+        out.write(f"# sign-off run\t{args.run}\tname {report['name']}\tversion {report['version']}\t"
+                  f"verdict {report['verdict']}\n")
+        out.write(f"# sign-off report\t{report_path}\tsha256 {report_digest}\twritten {stamp}\n")
+        for pair in args.signed:
+            name, _, path = pair.partition("=")
+            out.write(f"# signed input\t{name}\tsha256 {report['inputs'][name]}\n")
+        out.write("sha256\tbytes\tfile\n")
+        for sha, size, name in rows:
+            out.write(f"{sha}\t{size}\t{name}\n")
+    os.replace(args.out + ".new", args.out)
+
+    print(f"commit {commit[:12]} ({tree}), sign-off run {report['name']} {report['version']} "
+          f"{report['verdict']} of {stamp}")
+    print(f"PASS handoff: {len(rows)} files in {args.folder}, listed in {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
