@@ -1,4 +1,4 @@
-include = ["signoff/wfu.limits.toml", "signoff/wfu_bumps.toml", "signoff/wfu_rebuilt.toml"]
+include = ["signoff/wfu.limits.toml", "signoff/wfu_bumps.toml", "signoff/wfu_rebuilt.toml", "signoff/wfu_faults.toml"]
 design = "design.json"
 patience = 3
 

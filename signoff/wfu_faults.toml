@@ -1,0 +1,47 @@
+# The -o options keep make from remaking a layout stage in the copy, whose stage keys follow
+# the current sources. Each command also runs in a copy without the fault, so a damaged file is
+# written where the check's own rule writes its input (a folder set by CHECKS) or over the built
+# file that the check reads.
+
+[[fault]]
+name = "scan_enable_tied"
+build = "make -o build/wfu/final.odb build/faults/scan/final.odb.v CHECK_DESIGN=build/wfu/final.odb CHECKS=build/faults/scan && python3 tests/cases/tie_scan_enable.py build/faults/scan/final.odb.v"
+command = "make -o build/wfu/synth.v -o build/wfu/final.odb scan-sim CHECK_DESIGN=build/wfu/final.odb CHECKS=build/faults/scan"
+says = "FAIL scan shift: 1 of 16 chains give a wrong pattern at scan_out"
+needs = ["build/wfu/final.odb", "build/wfu/synth.v"]
+
+[[fault]]
+name = "core_reset_cut"
+build = "make -o build/wfu/final.odb build/faults/fourstate/final.odb.v CHECK_DESIGN=build/wfu/final.odb CHECKS=build/faults/fourstate && python3 tests/cases/drop_core_reset.py build/faults/fourstate/final.odb.v"
+command = "make -o build/wfu/synth.v -o build/wfu/final.odb fourstate CHECK_DESIGN=build/wfu/final.odb CHECKS=build/faults/fourstate"
+says = "FAIL four-state: 1 of 2 netlists"
+needs = ["build/wfu/final.odb", "build/wfu/synth.v"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "make -o build/wfu/final.odb build/faults/slvt/final.odb.v CHECK_DESIGN=build/wfu/final.odb CHECKS=build/faults/slvt && python3 tests/cases/swap_to_slvt.py build/faults/slvt/final.odb.v --share 26"
+command = "make -o build/wfu/final.odb slvt CHECK_DESIGN=build/wfu/final.odb CHECKS=build/faults/slvt"
+says = "FAIL slvt: 26.0% of cells (limit 25%)"
+needs = ["build/wfu/final.odb"]
+
+# the check reads the routed parasitics, which a moved buffer would leave unchanged
+[[fault]]
+name = "weak_clock_buffer"
+build = "make -f tests/cases/faults.mk weak-clock-buffer"
+command = "make -o build/wfu/final.odb clock-check CHECK_DESIGN=build/wfu/final.odb CHECK_SPEF=build/wfu/final.spef CHECKS=build/faults/clock"
+says = "figures over their limits"
+needs = ["build/wfu/final.odb", "build/wfu/final.spef"]
+
+# A copy holds no voltage files of a sign-off run, so the check reads the small ones in
+# tests/cases/ir_run.
+[[fault]]
+patch = "tests/cases/ir_hot_flop.patch"
+command = "make ir-list IR_RUN=tests/cases/ir_run CHECKS=build/faults/ir"
+says = "FAIL ir: 1 rails have instances over 3% at 1.25 x virus power"
+
+[[fault]]
+name = "lane_macro_turned"
+build = "python3 tests/cases/turn_lane_macro.py build/wfu/place.def"
+command = "make -o build/wfu/place.def check"
+says = "FAIL  lane-record macros"
+needs = ["build/wfu/place.def"]
