@@ -310,10 +310,18 @@ clock-check: $(CHECK_DESIGN)
 	grep -E '^(clock check|clk|hclk)' $(CHECKS)/clock.log
 	grep '^PASS clock' $(CHECKS)/clock.log
 
+# clock latency of the hand-off models beside the measured insertion
+# The models are not prerequisites, so that this report never rebuilds the views; a missing
+# one fails it.
+LATENCY_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+
+liberty-latency:
+	python3 checks/liberty_latency.py $(LATENCY_LIBS) --insertion $(CHECKS)/clock.log --ports
+
 ir-list:
 	python3 checks/ir_list.py --run $(IR_RUN) --supply $(IR_SUPPLY) --scale $(IR_SCALE) --limit $(IR_PCT) --out $(CHECKS)/ir
 
-.PHONY: scan-sim fourstate slvt clock-check ir-list
+.PHONY: scan-sim fourstate slvt clock-check liberty-latency ir-list
 
 # whole sign-off and the own checks on the routed design
 # Every step runs even after one fails, so that one run lists all the misses. The sign-off
