@@ -374,11 +374,199 @@ One controller on ``clk`` (``wfu_bist``) runs a March C- test with a
 write-mask phase on all eight macros in parallel through the wrapper
 multiplexers. It is started and read back over AHB and reports done and one
 fail bit for each macro. A start is refused unless ``CTRL.INTAKE_EN`` is low, no
-pool is live and the issue path is empty. The test leaves every pool free, and
-the patterns it leaves in the macros are never used, because an allocation
-rewrites its directory word and all its lane records. The macro model takes a
-fault to inject from a testbench package, so the fail bit of every macro is
-seen to set in simulation.
+pool is live and the issue path is empty. The test leaves every pool free,
+and its last write to every macro word is all zeros. These words are never
+used, because an allocation rewrites its directory word and all its lane
+records. The macro model takes a fault to inject from a testbench package, so
+the fail bit of every macro is seen to set in simulation.
+
+Sequence
+~~~~~~~~
+
+The test has seven elements, March C- (elements 0 to 5) and the write-mask
+element 6. Each element sweeps the 128 lane-record addresses with one
+operation a cycle, and the elements follow each other with no idle cycle. An
+up sweep runs from address 0 to 127 and a down sweep from 127 to 0. The
+lane-record macros take every operation. A directory macro takes the
+operations at addresses 0 to 31 only, on its five address bits, and is idle
+while the sweep is above 31. All macros of one type take the same operations
+in the same cycles.
+
+Cycles are numbered from the first BIST cycle, which follows the ``clk`` edge
+at which the controller takes the start pulse of the register block. The
+wrappers select the controller's port in cycles 1 to 3,328.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 26 20 20 14
+
+   * - Element
+     - Sweep
+     - Operations at each address
+     - Lane-record cycles
+     - Directory cycles
+     - Cycles
+   * - 0
+     - up
+     - w0
+     - 1 to 128
+     - 1 to 32
+     - 128
+   * - 1
+     - up
+     - r0, w1
+     - 129 to 384
+     - 129 to 192
+     - 256
+   * - 2
+     - up
+     - r1, w0
+     - 385 to 640
+     - 385 to 448
+     - 256
+   * - 3
+     - down
+     - r0, w1
+     - 641 to 896
+     - 833 to 896
+     - 256
+   * - 4
+     - down
+     - r1, w0
+     - 897 to 1,152
+     - 1,089 to 1,152
+     - 256
+   * - 5
+     - up
+     - r0
+     - 1,153 to 1,280
+     - 1,153 to 1,184
+     - 128
+   * - 6
+     - up
+     - eight masked writes, each read back in the next cycle
+     - 1,281 to 3,328
+     - 1,281 to 1,792
+     - 2,048
+
+A write ``w0`` or ``w1`` puts the all-zeros or all-ones word on ``wdata_in``
+with every ``wmask_in`` bit set, and a read ``r0`` or ``r1`` expects that word.
+In elements 1 to 4 the read of an address comes in the cycle before its write.
+A lane-record macro takes 1,664 reads and 1,664 writes, and a directory macro
+416 of each.
+
+The write-mask element spends 16 cycles at each address. Steps 0, 2 and so on
+to 14 are masked writes, and each odd step reads the word back. The masks are
+the checkerboard ``A``, with the even bits set, and its complement. The word
+is all zeros when the element starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - Step
+     - ``wdata_in``
+     - ``wmask_in``
+     - Word read back in the next step
+   * - 0
+     - ones
+     - ``A``
+     - ``A``
+   * - 2
+     - ones
+     - ``~A``
+     - ones
+   * - 4
+     - zeros
+     - ``A``
+     - ``~A``
+   * - 6
+     - zeros
+     - ``~A``
+     - zeros
+   * - 8
+     - ones
+     - ``~A``
+     - ``~A``
+   * - 10
+     - ones
+     - ``A``
+     - ones
+   * - 12
+     - zeros
+     - ``~A``
+     - ``A``
+   * - 14
+     - zeros
+     - ``A``
+     - zeros
+
+Every bit is written to 1 and to 0 through its mask bit. A bit that is masked
+off is held once against opposite data while it stores a 0 and once while it
+stores a 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Word
+     - ``fakeregfile_32x46``
+     - ``fakeregfile_128x64``
+   * - ones
+     - ``3FFF_FFFF_FFFF``
+     - ``FFFF_FFFF_FFFF_FFFF``
+   * - ``A``
+     - ``1555_5555_5555``
+     - ``5555_5555_5555_5555``
+   * - ``~A``
+     - ``2AAA_AAAA_AAAA``
+     - ``AAAA_AAAA_AAAA_AAAA``
+
+Comparison and timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The macro read is registered. A read on the port in cycle ``n`` returns its
+word on ``rdata_out`` in cycle ``n + 1``, where the controller compares all 46
+or 64 bits with the word it expected in cycle ``n``. A mismatch sets the
+macro's fail bit at the end of cycle ``n + 1``, and the bit stays set until the
+next start. Directory words are compared only after reads at addresses 0 to
+31. The controller issues one operation a cycle, so a read never meets a write
+to the same word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Event
+     - Cycle
+   * - first operation, ``w0`` at address 0 in all eight macros
+     - 1
+   * - last directory read (element 6, address 31, step 15)
+     - 1,792
+   * - last directory comparison
+     - 1,793
+   * - last lane-record read (element 6, address 127, step 15)
+     - 3,328
+   * - last comparison, ``DONE`` and the final fail bits set at the end of
+       the cycle
+     - 3,329
+   * - ``BIST.RUNNING`` high
+     - 1 to 3,329
+
+The write of ``BIST.START`` crosses to ``clk`` through the bridge, and the
+register block then raises the start pulse for one cycle. In simulation at 900
+and 400 MHz the controller takes the start at the sixth or seventh ``clk``
+edge after the ``hclk`` edge that takes the address phase of the write,
+depending on the phase of the clocks. ``DONE`` is then set 3,335 or 3,336
+``clk`` cycles (3.71 us) after that edge, within the 4,096 cycles of the
+interface specification.
+
+A monitor in each macro model of the testbench checks the operation, address,
+write data and mask of every port access against this sequence, cycle by cycle
+from the first operation. It fails the run on any other macro access
+between the write of ``BIST.START`` and the read of ``DONE``. The testbench
+also fails the run when the first operation comes more than 20 cycles after
+the write is issued.
 
 Floorplan
 ---------

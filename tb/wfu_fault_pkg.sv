@@ -79,6 +79,27 @@ package wfu_fault_pkg;
     target = -1;
   endfunction
 
+  // memory-test port monitors in the macro models
+  bit bist_watch = 1'b0;
+  int bist_run = 0;
+  int bist_monitors = 0;
+  int bist_started = 0;
+  int bist_complete = 0;
+  int bist_mismatches = 0;
+  realtime bist_start_time = 0.0;
+
+  function automatic void bist_watch_begin();
+    bist_run++;
+    bist_started = 0;
+    bist_complete = 0;
+    bist_mismatches = 0;
+    bist_watch = 1'b1;
+  endfunction
+
+  function automatic void bist_watch_end();
+    bist_watch = 1'b0;
+  endfunction
+
   function automatic string target_path();
     if (target < 0) begin
       return "";
@@ -87,3 +108,201 @@ package wfu_fault_pkg;
   endfunction
 
 endpackage
+
+module wfu_bist_monitor #(
+  parameter int WORDS = 32,
+  parameter int BITS = 46
+) (
+  input logic                     clk,
+  input logic [$clog2(WORDS)-1:0] read_address,
+  input logic                     read_enable,
+  input logic [$clog2(WORDS)-1:0] write_address,
+  input logic                     write_enable,
+  input logic [BITS-1:0]          write_data,
+  input logic [BITS-1:0]          write_mask
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // the controller sweeps the 128 lane-record words, and a directory macro
+  // sees only the accesses to its own 32
+  localparam int SWEEP = 128;
+  localparam int CYCLES = 26 * SWEEP;
+  localparam logic [BITS-1:0] ALTERNATE = BITS'({32{2'b01}});
+  localparam int REPORTED = 3;
+
+  typedef struct {
+    bit read;
+    bit write;
+    int element;
+    int address;
+    logic [BITS-1:0] data;
+    logic [BITS-1:0] mask;
+  } operation_t;
+
+  string path;
+  int run = 0;
+  bit started = 1'b0;
+  bit finished = 1'b0;
+  int index = 0;
+  int mismatches = 0;
+
+  initial begin
+    path = $sformatf("%m");
+    wfu_fault_pkg::bist_monitors++;
+  end
+
+  // write-mask element, eight masked writes at the even steps
+  function automatic bit mask_data(int write);
+    return write % 4 < 2;
+  endfunction
+
+  function automatic bit mask_inverted(int write);
+    return (write % 2 == 1) != (write >= 4);
+  endfunction
+
+  // operation in a cycle of the sequence, counted from 0
+  function automatic operation_t expected(int cycle);
+    operation_t op;
+    int first;
+    int steps;
+    int position;
+    int step;
+
+    op.read = 1'b0;
+    op.write = 1'b0;
+    op.data = '0;
+    op.mask = '1;
+    if (cycle < SWEEP) begin
+      op.element = 0;
+      first = 0;
+      steps = 1;
+    end else if (cycle < 9 * SWEEP) begin
+      op.element = 1 + (cycle - SWEEP) / (2 * SWEEP);
+      first = SWEEP + (op.element - 1) * 2 * SWEEP;
+      steps = 2;
+    end else if (cycle < 10 * SWEEP) begin
+      op.element = 5;
+      first = 9 * SWEEP;
+      steps = 1;
+    end else begin
+      op.element = 6;
+      first = 10 * SWEEP;
+      steps = 16;
+    end
+    position = (cycle - first) / steps;
+    step = (cycle - first) % steps;
+    op.address = (op.element == 3 || op.element == 4) ? SWEEP - 1 - position : position;
+
+    case (op.element)
+      0: op.write = 1'b1;
+      1, 2, 3, 4: begin
+        op.read = step == 0;
+        op.write = step == 1;
+        op.data = {BITS{op.element % 2 == 1}};
+      end
+      5: op.read = 1'b1;
+      default: begin
+        op.read = step % 2 == 1;
+        op.write = step % 2 == 0;
+        op.data = {BITS{mask_data(step / 2)}};
+        op.mask = mask_inverted(step / 2) ? ~ALTERNATE : ALTERNATE;
+      end
+    endcase
+
+    if (op.address >= WORDS) begin
+      op.read = 1'b0;
+      op.write = 1'b0;
+    end
+    return op;
+  endfunction
+
+  function automatic string operation_text(operation_t op);
+    if (op.read) begin
+      return $sformatf("read of word %0d", op.address);
+    end
+    if (op.write) begin
+      return $sformatf("write of word %0d with data %h mask %h", op.address, op.data, op.mask);
+    end
+    return "no access";
+  endfunction
+
+  function automatic string port_text();
+    return $sformatf("ren %b raddr %0d wen %b waddr %0d wdata %h wmask %h",
+                     read_enable, read_address, write_enable, write_address, write_data, write_mask);
+  endfunction
+
+  // the models are also built without the testbench, so mismatches are counted here
+  // and the testbench fails the run on that count
+  function automatic void report(string message);
+    mismatches++;
+    wfu_fault_pkg::bist_mismatches++;
+    if (mismatches <= REPORTED) begin
+      $display("ERROR %s: %s", path, message);
+    end
+  endfunction
+
+  function automatic void close_run();
+    if (mismatches > REPORTED) begin
+      $display("ERROR %s: %0d memory-test cycles differ from the sequence in all", path, mismatches);
+    end
+    mismatches = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    operation_t op;
+    bit watching;
+    bit access;
+    bit wrong;
+
+    // a new run can begin without a clock edge after the last one ended
+    watching = wfu_fault_pkg::bist_watch;
+    if (wfu_fault_pkg::bist_run != run) begin
+      close_run();
+      run = wfu_fault_pkg::bist_run;
+      started = 1'b0;
+      finished = 1'b0;
+      index = 0;
+    end else if (!watching) begin
+      close_run();
+    end
+
+    // every macro takes its first access in the same cycle
+    access = read_enable !== 1'b0 || write_enable !== 1'b0;
+    if (watching && !started && access) begin
+      started = 1'b1;
+      if (wfu_fault_pkg::bist_started == 0) begin
+        wfu_fault_pkg::bist_start_time = $realtime;
+      end else if ($realtime != wfu_fault_pkg::bist_start_time) begin
+        report($sformatf("first memory-test access at %0.3f ns, another macro's at %0.3f ns",
+                         $realtime, wfu_fault_pkg::bist_start_time));
+      end
+      wfu_fault_pkg::bist_started++;
+    end
+
+    if (watching && started && !finished) begin
+      op = expected(index);
+      wrong = read_enable !== op.read || write_enable !== op.write;
+      if (op.read && read_address !== $clog2(WORDS)'(op.address)) begin
+        wrong = 1'b1;
+      end
+      if (op.write && (write_address !== $clog2(WORDS)'(op.address) || write_data !== op.data ||
+                       write_mask !== op.mask)) begin
+        wrong = 1'b1;
+      end
+      if (wrong) begin
+        report($sformatf("memory-test cycle %0d (element %0d, word %0d) expects %s, the port has %s",
+                         index + 1, op.element, op.address, operation_text(op), port_text()));
+      end
+      index++;
+      if (index == CYCLES) begin
+        finished = 1'b1;
+        wfu_fault_pkg::bist_complete++;
+      end
+    end else if (watching && finished && access) begin
+      report($sformatf("access after the end of the memory test: %s", port_text()));
+    end
+  end
+
+endmodule

@@ -2665,9 +2665,15 @@ module wfu_tb;
 
     // memory test
 
+    // the write crosses to clk in a few cycles; the bound only ties the test to its start
+    localparam int BIST_START_CYCLES_MAX = 20;
+
     task automatic bist_run(string where, output logic [31:0] bist);
       int waited;
       longint started;
+      realtime requested;
+      wfu_fault_pkg::bist_watch_begin();
+      requested = $realtime;
       reg_write(REG_BIST, BIST_START);
       started = cycle;
       bist = BIST_RUNNING;
@@ -2678,6 +2684,20 @@ module wfu_tb;
       end
       if ((bist & (BIST_RUNNING | BIST_DONE | BIST_REFUSED)) != BIST_DONE) begin
         fail($sformatf("%s: BIST reads %08h after %0d cycles, expected DONE", where, bist, cycle - started));
+      end
+
+      // port monitors of all eight macros
+      tick(2);
+      wfu_fault_pkg::bist_watch_end();
+      if (wfu_fault_pkg::bist_monitors != 8 || wfu_fault_pkg::bist_started != 8 || wfu_fault_pkg::bist_complete != 8) begin
+        fail($sformatf("%s: %0d macro port monitors, %0d saw the memory test start and %0d saw all of it, expected 8",
+                       where, wfu_fault_pkg::bist_monitors, wfu_fault_pkg::bist_started, wfu_fault_pkg::bist_complete));
+      end else if (wfu_fault_pkg::bist_mismatches != 0) begin
+        fail($sformatf("%s: %0d macro port cycles differ from the memory-test sequence", where, wfu_fault_pkg::bist_mismatches));
+      end else if (wfu_fault_pkg::bist_start_time < requested ||
+                   wfu_fault_pkg::bist_start_time > requested + BIST_START_CYCLES_MAX * clk_period_ns) begin
+        fail($sformatf("%s: first memory-test access %0.3f ns after the write of BIST.START was issued, expected within %0d cycles",
+                       where, wfu_fault_pkg::bist_start_time - requested, BIST_START_CYCLES_MAX));
       end
     endtask
 

@@ -74,4 +74,15 @@ module fakeregfile_128x64 (
     end
   end
 
+  // port check of the memory test, idle unless the testbench watches a run
+  wfu_bist_monitor #(.WORDS(WORDS), .BITS(BITS)) u_bist_monitor (
+    .clk(wclk),
+    .read_address(raddr_in),
+    .read_enable(ren_in),
+    .write_address(waddr_in),
+    .write_enable(wen_in),
+    .write_data(wdata_in),
+    .write_mask(wmask_in)
+  );
+
 endmodule
