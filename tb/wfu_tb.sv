@@ -1808,6 +1808,9 @@ module wfu_tb;
         if (seen[0].cycle != port) begin
           fail($sformatf("selectable bound %0d: warp at the port in cycle %0d, expected %0d", variant, seen[0].cycle, port));
         end
+        $display("latency: selectable bound %0d: the commit %0d cycles after acceptance took the new lowest pc (selectable within %0d, selector lag %0d), at the port %0d cycles after the commit (bound %0d)",
+                 variant, SELECTABLE_MAX + SELECTOR_LAG, SELECTABLE_MAX, SELECTOR_LAG,
+                 seen[0].cycle - (a + SELECTABLE_MAX + SELECTOR_LAG), COMMIT_TO_PORT_MAX);
       end
       collect = 1'b0;
       seen.delete();
