@@ -326,7 +326,7 @@ ir-list:
 # whole sign-off and the own checks on the routed design
 # Every step runs even after one fails, so that one run lists all the misses. The sign-off
 # step passes on its command's exit code alone.
-SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check ir-list
+SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check liberty-latency ir-list paths
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 .PHONY: signoff signoff-run
@@ -342,9 +342,12 @@ signoff: gds views
 	printf '%s' "$$results"; \
 	[ $$failed -eq 0 ]
 
+# SIGNOFF_ARGS passes options such as --record to the sign-off command.
+SIGNOFF_ARGS ?=
+
 signoff-run:
 	mkdir -p $(BUILD)/logs
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG)
 
 # hand-off folder and committed views
 include handoff.mk
