@@ -4,34 +4,47 @@ Integration notes
 The warp-formation unit is delivered as one flat ASAP7 block, ``wfu``, with
 one instance in each of the 96 shader cores. Branch outcomes enter on the
 north edge and issued warps leave on the south edge toward the register
-banks. Ports and registers are given in the interface specification,
-and the design in the specification.
+banks. Ports and registers are given in the interface specification, and the
+design in the specification. Figures below come from the closing run r11 and
+name it; ``make handoff`` collects the files of that run.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
+The die is 156.6 x 105.84 um (16,575 um2) with the core 2.16 um inside it.
 The block is placed in R0. Its power grid and bump phase are built for that
 orientation, and any other orientation needs the bump phase checked again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 12 12 76
 
    * - Edge
-     - Ports
+     - Layer
+     - Ports, in order
    * - north
-     - ``br_*``, ``rst_n``, and ``clk`` at the centre of the edge
+     - M5
+     - ``clk`` at the centre of the edge (x = 78.3 um) and ``rst_n`` 2 um west
+       of it; the ``br_*`` ports spread over the middle 70% of the edge,
+       clear of the two directory stacks
    * - south
-     - ``iss_slots`` and ``iss_mask`` in lane order from west to east, with
-       ``iss_pc``, ``iss_valid`` and ``iss_credit`` at the centre
+     - M5
+     - ``iss_mask[l]`` followed by ``iss_slots[6l+5:6l]`` for each lane l, in
+       four groups of eight lanes from west to east, each group between two
+       lane-record register files; ``iss_pc[14:0]``, ``iss_valid``,
+       ``iss_credit`` and ``iss_pc[29:15]`` in the middle 8 um of the edge
    * - west
+     - M4
      - ``ahb_*``, ``hclk``, ``hresetn``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
+       ``scan_in``, ``scan_out``, in the order that pin placement chose (see
+       the LEF)
    * - east
+     -
      - none
 
-Signals use M2 to M7, and M1 only for pin access. M8 and M9 hold the block's power straps and no
-signals.
+Signals use M2 to M7, and M1 only for pin access. M8 and M9 hold the block's
+power straps and no signals. The LEF blocks M1 to M9 over the whole block, so
+no chip wire can cross it.
 
 Bumps and power
 ---------------
@@ -42,36 +55,27 @@ from the lower-left corner of the die, and it is VDD when i + j is even and
 VSS when it is odd. The block's lower-left die corner must therefore lie
 25 um west and 25 um south of a VDD bump of the chip, whose bumps follow the
 same pattern. A placement one pitch off in x or in y swaps VDD and VSS over
-the whole block. Each bump feeds the block's M9 straps under a 16 um square.
+the whole block. The six bumps over the block are VDD at (25, 25), (125, 25)
+and (75, 75) um and VSS at (75, 25), (25, 75) and (125, 75) um.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 30
+VDD and VSS are pins of the LEF on M9, 25 straps of 2 um each, VDD and VSS
+alternating every 3 um. Each bump's 16 um pad covers two or three straps of
+its own net, which ``make handoff`` checks in the LEF for every bump.
 
-   * - Load
-     - Count
-     - Power
-   * - ``fakeregfile_32x46``, both ports busy every cycle
-     - 4
-     - 1.0 mW each
-   * - ``fakeregfile_128x64``, both ports busy every cycle
-     - 4
-     - 1.8 mW each
-   * - all macros
-     - 8
-     - 11.2 mW
-   * - block at the virus power
-     -
-     - about 20 mW (estimate)
+The virus workload (a divergent branch every other cycle, half-density masks,
+fresh PCs, every pool live, an issue every cycle) draws 61.5 mW in run r11.
+Of that, 51.1 mW is the register files, 2.8 mW the clock network and 1.1 mW
+leakage. The register files' share is an estimate (see below).
 
 The block's static IR limit is 3% a rail at 1.25 times the virus power, which
-is 2.4% at the virus power, since static drop scales with current. The limit
-is measured from the bumps over the block to the cell rails and is the
-block's share of the chip's IR budget. The drops of the levels add, so the
-drop in the package, the bumps and any grid above the block must fit in the
-chip's budget beside the block's 3%. A parent level that feeds the block
-through its own grid instead of directly from bumps takes that drop from its
-own share.
+is 2.4% at the virus power, since static drop scales with current. It is
+measured from the bumps over the block to the cell rails and is the block's
+share of the chip's IR budget. Run r11 measures 1.95% on VSS and 1.43% on VDD
+at the virus power (2.43% and 1.78% at 1.25 times). The drops of the levels
+add, so the drop in the package, the bumps and any grid above the block must
+fit in the chip's budget beside the block's 3%. A parent level that feeds the
+block through its own grid instead of directly from bumps takes that drop
+from its own share.
 
 Clocks
 ------
@@ -94,12 +98,83 @@ Clocks
      - ``scan_en`` and ``test_mode`` at 1.
 
 The register-bank and operand-collector neighbours balance their clock
-insertion to 350 ps, the block's figure. The budgets at the branch-intake and
-issue ports assume that the registers on both sides of each port see the same
-mean clock arrival, and any difference comes out of the port budget.
+insertion to the block's measured mean insertion of ``clk``, which is 213 ps
+at SS, 157 ps at TT and 125 ps at FF. The port budgets assume that the
+registers on both sides of each port see the same mean clock arrival, and any
+difference comes out of the port budget. 350 ps stays the cap of the block's
+insertion. A neighbour built to 350 ps would clock its registers about 137 ps
+after the block's at SS, which the port budgets do not allow for.
 
-Port budgets
-------------
+The figures are the clock check's on the final database of run r11, with the
+routed parasitics and without derates, from the pin to every register and
+register-file clock pin. They count the port's modelled driver
+(``BUFx2_ASAP7_75t_R``), which adds about 17 ps at SS, and take the late
+arrival at each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Insertion (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, minimum
+     - 204.2
+     - 150.2
+     - 119.1
+   * - ``clk``, mean
+     - 213.1
+     - 156.7
+     - 125.1
+   * - ``clk``, maximum
+     - 234.9
+     - 171.3
+     - 138.0
+   * - ``hclk``, minimum
+     - 93.8
+     - 67.2
+     - 52.5
+   * - ``hclk``, mean
+     - 96.2
+     - 68.9
+     - 53.8
+   * - ``hclk``, maximum
+     - 99.0
+     - 71.2
+     - 55.9
+
+The Liberty views are timing models of the routed block with its propagated
+clock tree. Their clock-to-output arcs from ``clk`` start at the pin and
+include the tree up to the launching register, and their setup and hold arcs
+at the inputs have the capture register's clock arrival taken off. A chip
+timing run with propagated clocks that reads the Liberty therefore sees the
+block's latency and adds nothing. A run with ideal clocks, before the chip's
+tree is built, loses the block's tree through the views' clock-tree-path arcs
+on ``clk``, and must add it as a latency on the block's ``clk`` pin. The
+figures that ``make liberty-latency`` reads from the views of run r11 are
+given in the table below, at a clock transition of 0 ps. They start at the pin
+with no driver, so they lie 18 to 29 ps below the clock check's figures at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Liberty figure (ps)
+     - SS
+     - TT
+     - FF
+   * - clock-tree path of ``clk``, minimum
+     - 175.6
+     - 130.7
+     - 105.7
+   * - clock-tree path of ``clk``, maximum
+     - 217.2
+     - 159.8
+     - 130.1
+
+Port budgets and timing views
+-----------------------------
 
 Each budget is the part of the period that lies outside the block, measured
 from the mean clock arrival at the block's registers. An input budget is the
@@ -140,19 +215,34 @@ delays are 0 in both directions.
      - 40% of the period
 
 Inputs are timed as driven by ``BUFx2_ASAP7_75t_R`` and outputs with a 5 fF
-load.
+load. The Liberty views are written from constraints without the port
+drivers, so a driver is never counted twice.
+
+The block's own timing carries 5% OCV, early and late, on cells and nets, and
+10% on the register files, whose views are typical-only. The Liberty
+clock-to-output and clock-tree arcs carry no derate, while the setup and hold
+arcs already include it. A chip run must therefore put a cell-delay derate of
+0.95 and 1.05 on the block's clock-to-output arcs, or they come out about 5%
+optimistic (about 28 ps on the slowest ``iss_*`` output at SS), and no check
+derate on its setup and hold arcs. Each output pin's Liberty capacitance
+includes its internal net. The Liberty views model the functional mode only:
+``scan_en`` and ``test_mode`` have no arcs and are held at 0.
+
+The hand-off SDC of each mode names inner clock pins as the reference of the
+port budgets and suits timing with the block's netlist and SPEF. It reads
+without any other file.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and must be held low for at least eight
 ``clk`` cycles and four ``hclk`` cycles (10 ns at the nominal clocks).
-``hresetn`` resets the AHB bridge, must be held low for at
-least four ``hclk`` cycles, and is released synchronously to ``hclk``.
-Both clocks must run while their resets are asserted. The minimum widths let
-the bridge see every core reset, and it answers ERROR until the core has left
-reset. An AHB transfer in the first cycle after ``hresetn`` rises is taken.
-In ``test_mode`` the core reset synchronizer is bypassed, and ``rst_n`` acts
+``hresetn`` resets the AHB bridge, must be held low for at least four
+``hclk`` cycles, and is released synchronously to ``hclk``. Both clocks must
+run while their resets are asserted. The minimum widths let the bridge see
+every core reset, and it answers ERROR until the core has left reset. An AHB
+transfer in the first cycle after ``hresetn`` rises is taken. In
+``test_mode`` the core reset synchronizer is bypassed, and ``rst_n`` acts
 directly.
 
 During a core reset ``br_ready`` and ``iss_valid`` are low, and every pooled
@@ -174,20 +264,67 @@ in c + 4 + d. Full issue rate therefore needs ``CREDITS`` of at least 4 + d.
 The default of 8 allows d up to 4. A smaller depth lowers the issue rate to
 ``CREDITS`` / (4 + d) warps a cycle.
 
-Hand-off views
---------------
+Scan
+----
 
-``make views`` writes the views to ``build/wfu/views/``: the LEF abstract,
-Liberty at SS, TT and FF, the netlist, SPEF, the SDC of each mode and the GDS.
-The Liberty arcs carry no derate, while the block's own timing carries 5%
-early and late on cells and nets. A design that uses the Liberty views must
-apply the same derates, or the clock-to-output times come out about 5%
-optimistic (31 ps on ``br_ready`` at SS). Each output pin's Liberty
-capacitance includes its internal net.
+Every flop but the two of the core reset synchronizer is a mux-scan flop of
+the kit (``SDFHx*``), whose output is inverted, so a chain passes its data
+inverted an odd or even number of times. The chains are stitched by location
+in the layout.
 
-The port budgets count from the mean clock arrival at the block's own
-registers, which a design that sees only the Liberty view cannot find, so the
-chip's constraints need budgets of their own at the block's pins. The
-hand-off SDC names inner clock pins and suits timing with the netlist and
-SPEF. The LEF blocks M1 to M9 over the whole block, so no chip wire can cross
-it.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 14
+     - ``clk``
+     - 536 each, 537 in chains 3 and 11
+   * - 15
+     - ``hclk``
+     - 59
+
+A test sets ``test_mode`` to 1 first, which bypasses the core reset
+synchronizer and opens every clock gate, then holds ``rst_n`` high, raises
+``scan_en`` and shifts at up to 100 MHz on both clocks. Loading the longest
+chain takes 537 cycles. Capture is one cycle with ``scan_en`` at 0 and
+``test_mode`` still at 1. The scan-shift simulation of the project flushes a
+pattern through all 16 chains of the routed netlist in 1,561 cycles.
+
+Memory test
+-----------
+
+The memory test runs on ``clk`` and tests the eight register files at once.
+It is started over AHB by writing ``BIST.START`` = 1, and is taken only when
+``CTRL.INTAKE_EN`` is 0, no partial warp is in flight, no pool is live and the
+issue path is empty (``STATUS`` reads 0). Otherwise ``BIST.REFUSED`` is set
+and the test does not start. ``BIST.DONE`` is set 3,335 or 3,336 ``clk`` cycles
+after the AHB write that starts it (about 3.7 us), of which the test itself
+takes 3,329. The result is read from
+``BIST``: ``DONE``, and one ``FAIL`` bit for each register file (bits 16 to
+19 for the directory ways 0 to 3, bits 20 to 23 for the lane-record groups of
+lanes 0-7, 8-15, 16-23 and 24-31). While the test runs, ``br_ready`` is low
+and nothing is committed. The sequence is given in the specification, section
+Memory BIST.
+
+Estimates
+---------
+
+The register files are the kit's placeholder macros. Their timing views are
+typical-only, so every path through them carries a 10% derate in place of
+corner data, and their Liberty power is a placeholder of 4.85 mW a macro at
+900 MHz to which the sign-off adds the requirements' 1.0 and 1.8 mW. The
+virus power, the IR drop and the timing of the directory read path
+(``g_dir[*].u_dir_ram.u_macro`` into the lookup stage) are estimates that
+rest on these views. The register files are black boxes in the GDS, in DRC
+and in LVS.
+
+Known limits
+------------
+
+When every partial warp brings a fresh PC, the merge rate falls to 0.924 for
+uniform and 0.937 for divergent branches (run r11), since the aging of old
+pools holds the intake. With PCs that repeat, as at real reconvergence points,
+both rates are 1.000.

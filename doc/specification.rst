@@ -358,8 +358,9 @@ Clock gates are instances of ``wfu_clock_gate`` around ``ICGx4_ASAP7_75t_L``
 or a larger gate, placed among their flops. One gate drives the 36 PC and age
 flops of each pool. Further gates hold the selector stages, the counters, the
 BIST controller and the bridge registers. Their test enable is
-``scan_en | test_mode``. A gate of size x1 on a pool's flops gives about 190 ps
-of clock slew against the 60 ps limit.
+``scan_en | test_mode``. A gate of size x1 on a pool's flops would give about
+190 ps of clock slew against the 60 ps limit (design review R10, an estimate
+from the Liberty).
 
 Every flop except the two of the core reset synchronizer is a scan flop.
 Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``hclk`` flops, and no
@@ -659,7 +660,9 @@ Clocking
 
 ``clk`` enters at the centre of the north edge. Its tree has an insertion
 delay of at most 350 ps and a skew of at most 80 ps, with a clock slew of at
-most 60 ps. The clock-gate pins are reached in about 280 ps. The ``rclk`` and
+most 60 ps. The tree was planned to reach the clock-gate pins in about
+280 ps. On the final database of run r11 the insertion of ``clk`` at SS is
+204 to 235 ps, 213 ps on average, with 31 ps of skew. The ``rclk`` and
 ``wclk`` pins of the macros are sinks of the register tree and are balanced
 with the flops, which keeps the skew between a macro and its neighbouring
 flops small for hold at the macro inputs and setup in L. Flops and clock
@@ -740,17 +743,23 @@ Cells, macros and outline
    * - ``SETS``
      - 32, the size that comes nearest 50,000 cells
    * - macro area
-     - 4 x 102.1 + 4 x 280.9 = 1,532 um2
+     - 4 x 102.1 + 4 x 280.9 = 1,532 um2 by outline (1,430 um2 by the
+       Liberty area, which the synthesis report counts)
    * - core area
      - (standard-cell area + 1,532 um2) / 0.53
    * - outline at 128 pools, planning
      - about 155 x 103 um, which holds about 6,900 um2 of standard cells
-   * - outline at 128 pools
-     - core 149.04 x 99.36 um, die 153.36 x 103.68 um, from 53% utilization
-       of the synthesized cells with every flop counted as its scan version
+   * - outline at 128 pools, trial (run r02)
+     - core 149.04 x 99.36 um, from 53% utilization of the first netlist at
+       32 sets
+   * - outline at RTL freeze (run r05b on)
+     - core 152.28 x 101.52 um, die 156.6 x 105.84 um (16,575 um2), from
+       53% utilization of 8,182 um2: the synthesized cells with every flop
+       counted as its scan version, and the macros by outline
 
-The width is the square root of 1.5 times the core area, and the height is
-two thirds of the width. The hold buffers add about 350 um2 after the clock
+The height is the square root of the core area over 1.5, rounded to a whole
+number of eight-row groups, and the width is 1.5 times the height. The die
+adds a margin of 2.16 um on every side. The hold buffers add about 350 um2 after the clock
 tree, about two points of utilization.
 
 Timing budgets
@@ -835,7 +844,8 @@ Power and IR drop
      - 1.8 mW each, 7.2 mW in all
    * - block at the virus power
      - about 20 mW planned (estimate); 61.5 mW measured by the sign-off
-       (run r07), of which 51.1 mW in the register files
+       (run r11), of which 51.1 mW in the register files, so about 21.6 mW
+       with the register files at the figures above
    * - static IR drop at 1.25 times the virus power
      - at most 3% a rail
    * - static IR drop at the virus power

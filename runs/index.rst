@@ -4,8 +4,9 @@ Runs
 The RTL is frozen at commit 513277f, the last change to ``rtl/``, made for a
 crossing that the sign-off found. At freeze ``SETS`` is 32 (128 pools), the
 netlist has 44,056 synthesized cells with 6,059 um2 of standard cells and
-1,430 um2 of register files, and 53% utilization in a 1.5:1 rectangle gives
-a core of 152.28 x 101.52 um, on which run r05b was built. From freeze on,
+1,430 um2 of register files by their Liberty area (1,532 um2 by outline), and
+53% utilization in a 1.5:1 rectangle gives a core of 152.28 x 101.52 um, on
+which run r05b was built. From freeze on,
 CI runs coverage and mutants with the bench, and a change to the RTL needs a
 reason from a report, a review or a failing test.
 
@@ -139,3 +140,13 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 49,156
      - 7,093
+   * - `r10 <r10_eco_and_clock_buffers.rst>`_
+     - 1714751
+     - ECO stage, power and ir on the rebuilt database
+     - +27 (final stage)
+     - 0
+     - +9
+     - -
+     - 0
+     - -
+     - -

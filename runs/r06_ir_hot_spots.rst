@@ -88,40 +88,46 @@ and failed only on the pending row for ``wfu:ir``, which was then removed.
 The table lists every spot of r05b over 16.8 mV (2.4%). Standard cells are
 grouped by region: north above y = 68 um, south below y = 36 um, west of
 x = 52 um and east of x = 105 um. Figures are the sign-off's at the virus
-power.
+power, and the percentages are of the 0.7 V supply at that power. The r06
+column comes from the database of commit 47aeeb6. The r11 column comes from
+the final database of the closing run r11, which is the database handed over:
+it was rebuilt from synthesis with the ECO stage and with the register-file
+clock buffers on the core straps (run r10), and each spot's figure is the
+worst instance of that spot in the sign-off's voltage files, listed by
+``make ir-list``.
 
-============================  ====  ============  ============  ============================
-Spot (instances over)         Rail  r05b, mV      r06, mV       Done there
-============================  ====  ============  ============  ============================
-g_dir[2] register file        VDD   50.0 (7.15%)  10.0 (1.42%)  macro grid, mesh
-g_dir[0] register file        VDD   45.0 (6.43%)  8.9 (1.27%)   macro grid, mesh
-g_dir[3] register file        VDD   44.6 (6.37%)  8.3 (1.19%)   macro grid, mesh
-g_dir[1] register file        VDD   38.0 (5.42%)  6.8 (0.97%)   macro grid, mesh
-cells, north centre (6855)    VDD   25.7 (3.68%)  10.0 (1.43%)  mesh
-g_lane[0] register file       VDD   21.8 (3.12%)  3.9 (0.55%)   macro grid, mesh
-cells, north east (8648)      VDD   21.7 (3.10%)  8.2 (1.17%)   mesh
-g_lane[1] register file       VDD   20.3 (2.90%)  4.6 (0.66%)   macro grid, mesh
-g_lane[3] register file       VDD   19.9 (2.85%)  5.5 (0.78%)   macro grid, mesh
-cells, north west (624)       VDD   18.5 (2.65%)  7.7 (1.09%)   mesh
-cells, middle centre (19)     VDD   17.2 (2.46%)  5.5 (0.79%)   mesh
-g_dir[2] register file        VSS   58.2 (8.32%)  11.4 (1.62%)  macro grid, mesh
-g_dir[0] register file        VSS   55.7 (7.96%)  12.7 (1.82%)  macro grid, mesh
-g_dir[3] register file        VSS   55.4 (7.91%)  9.9 (1.41%)   macro grid, mesh
-g_dir[1] register file        VSS   53.0 (7.57%)  11.3 (1.61%)  macro grid, mesh
-g_lane[3] register file       VSS   43.7 (6.25%)  12.1 (1.73%)  macro grid, mesh
-g_lane[0] register file       VSS   34.4 (4.91%)  11.6 (1.65%)  macro grid, mesh
-cells, middle east (9863)     VSS   33.5 (4.78%)  9.0 (1.29%)   mesh
-cells, south east (7699)      VSS   33.4 (4.77%)  11.8 (1.68%)  mesh
-cells, north centre (12119)   VSS   32.6 (4.66%)  14.7 (2.10%)  mesh
-g_lane[1] register file       VSS   30.6 (4.38%)  8.3 (1.18%)   macro grid, mesh
-g_lane[2] register file       VSS   30.3 (4.33%)  8.9 (1.27%)   macro grid, mesh
-cells, south west (7787)      VSS   28.8 (4.11%)  11.2 (1.60%)  mesh
-cells, middle centre (11064)  VSS   26.4 (3.77%)  9.6 (1.37%)   mesh
-cells, middle west (6835)     VSS   25.2 (3.60%)  8.8 (1.25%)   mesh
-cells, south centre (3311)    VSS   21.8 (3.11%)  6.8 (0.97%)   mesh
-cells, north east (2019)      VSS   21.3 (3.04%)  6.8 (0.98%)   mesh
-cells, north west (1663)      VSS   20.5 (2.92%)  7.9 (1.13%)   mesh
-============================  ====  ============  ============  ============================
+============================  ====  ============  ============  ============  ============================
+Spot (instances over)         Rail  r05b, mV      r06, mV       r11, mV       Done there
+============================  ====  ============  ============  ============  ============================
+g_dir[2] register file        VDD   50.0 (7.15%)  10.0 (1.42%)  10.0 (1.43%)  macro grid, mesh
+g_dir[0] register file        VDD   45.0 (6.43%)  8.9 (1.27%)   8.9 (1.27%)   macro grid, mesh
+g_dir[3] register file        VDD   44.6 (6.37%)  8.3 (1.19%)   8.3 (1.19%)   macro grid, mesh
+g_dir[1] register file        VDD   38.0 (5.42%)  6.8 (0.97%)   6.8 (0.97%)   macro grid, mesh
+cells, north centre (6855)    VDD   25.7 (3.68%)  10.0 (1.43%)  9.1 (1.30%)   mesh
+g_lane[0] register file       VDD   21.8 (3.12%)  3.9 (0.55%)   3.9 (0.56%)   macro grid, mesh
+cells, north east (8648)      VDD   21.7 (3.10%)  8.2 (1.17%)   8.0 (1.14%)   mesh
+g_lane[1] register file       VDD   20.3 (2.90%)  4.6 (0.66%)   4.6 (0.66%)   macro grid, mesh
+g_lane[3] register file       VDD   19.9 (2.85%)  5.5 (0.78%)   5.5 (0.79%)   macro grid, mesh
+cells, north west (624)       VDD   18.5 (2.65%)  7.7 (1.09%)   7.7 (1.10%)   mesh
+cells, middle centre (19)     VDD   17.2 (2.46%)  5.5 (0.79%)   5.8 (0.83%)   mesh
+g_dir[2] register file        VSS   58.2 (8.32%)  11.4 (1.62%)  11.4 (1.63%)  macro grid, mesh
+g_dir[0] register file        VSS   55.7 (7.96%)  12.7 (1.82%)  12.7 (1.81%)  macro grid, mesh
+g_dir[3] register file        VSS   55.4 (7.91%)  9.9 (1.41%)   9.9 (1.41%)   macro grid, mesh
+g_dir[1] register file        VSS   53.0 (7.57%)  11.3 (1.61%)  11.3 (1.61%)  macro grid, mesh
+g_lane[3] register file       VSS   43.7 (6.25%)  12.1 (1.73%)  12.1 (1.73%)  macro grid, mesh
+g_lane[0] register file       VSS   34.4 (4.91%)  11.6 (1.65%)  11.6 (1.66%)  macro grid, mesh
+cells, middle east (9863)     VSS   33.5 (4.78%)  9.0 (1.29%)   9.0 (1.29%)   mesh
+cells, south east (7699)      VSS   33.4 (4.77%)  11.8 (1.68%)  11.7 (1.67%)  mesh
+cells, north centre (12119)   VSS   32.6 (4.66%)  14.7 (2.10%)  13.6 (1.94%)  mesh
+g_lane[1] register file       VSS   30.6 (4.38%)  8.3 (1.18%)   8.3 (1.19%)   macro grid, mesh
+g_lane[2] register file       VSS   30.3 (4.33%)  8.9 (1.27%)   8.9 (1.27%)   macro grid, mesh
+cells, south west (7787)      VSS   28.8 (4.11%)  11.2 (1.60%)  11.3 (1.61%)  mesh
+cells, middle centre (11064)  VSS   26.4 (3.77%)  9.6 (1.37%)   9.5 (1.36%)   mesh
+cells, middle west (6835)     VSS   25.2 (3.60%)  8.8 (1.25%)   10.1 (1.44%)  mesh
+cells, south centre (3311)    VSS   21.8 (3.11%)  6.8 (0.97%)   6.7 (0.96%)   mesh
+cells, north east (2019)      VSS   21.3 (3.04%)  6.8 (0.98%)   6.8 (0.97%)   mesh
+cells, north west (1663)      VSS   20.5 (2.92%)  7.9 (1.13%)   8.0 (1.14%)   mesh
+============================  ====  ============  ============  ============  ============================
 
 The worst instance is now the clock buffer of ``g_dir[1]`` and the cells in
 its row, beside the macro's pin edge, whose rails reach the next core M5 strap
@@ -168,3 +174,63 @@ Not checked in this run: drc and lvs with the 2.0 um M8/M9 straps and the new
 via arrays, and the rest of the sign-off. The register files' power is the
 Liberty's placeholder plus the limits' figure, so every drop here is an
 estimate.
+
+Final database
+--------------
+
+Run r08's worst VSS instance was a filler in the top row at (64.53,
+101.52) um, 14.24 mV (2.54% at 1.25 times), beside the clock buffer of
+``g_dir[0]``. That row runs from the halo of the west directory stack to the
+first core M5 strap pair at x = 67.2 um, and the buffer sat west of the pair,
+so its current ran along the row's rails. The clock stage now fixes every
+register-file clock buffer across the first core strap pair outside the
+macro's halo (run r10). On the final database the worst VSS instance is that
+buffer itself, now on the strap pair, at 13.62 mV (2.43% at 1.25 times), and
+the rest of its drop is the north edge's share of the grid, 35 to 40 um from
+the nearest VSS bumps.
+
+=====================================  ====  ==============  ==============
+Spot                                   Rail  r08, mV         r11, mV
+=====================================  ====  ==============  ==============
+cells beside the ``g_dir[0]`` buffer   VSS   14.24 (2.03%)   13.60 (1.94%)
+``g_dir[0]`` clock buffer              VSS   14.23 (2.03%)   13.62 (1.95%)
+``g_dir[1]`` clock buffer              VSS   12.63 (1.80%)   12.18 (1.74%)
+``g_dir[2]`` clock buffer              VSS   13.06 (1.87%)   12.88 (1.84%)
+``g_dir[3]`` clock buffer              VSS   12.31 (1.76%)   11.93 (1.70%)
+``g_lane[0]`` clock buffer             VSS   10.76 (1.54%)   9.90 (1.41%)
+``g_lane[1]`` clock buffer             VSS   6.85 (0.98%)    5.74 (0.82%)
+``g_lane[2]`` clock buffer             VSS   7.54 (1.08%)    6.55 (0.94%)
+``g_lane[3]`` clock buffer             VSS   11.53 (1.65%)   10.26 (1.47%)
+``g_dir[0]`` clock buffer              VDD   9.56 (1.37%)    8.91 (1.27%)
+``g_dir[1]`` clock buffer              VDD   5.38 (0.77%)    4.75 (0.68%)
+``g_dir[2]`` clock buffer              VDD   8.63 (1.23%)    8.78 (1.25%)
+``g_dir[3]`` clock buffer              VDD   6.30 (0.90%)    6.19 (0.88%)
+``g_lane[0]`` clock buffer             VDD   3.57 (0.51%)    2.20 (0.31%)
+``g_lane[1]`` clock buffer             VDD   6.17 (0.88%)    5.27 (0.75%)
+``g_lane[2]`` clock buffer             VDD   5.72 (0.82%)    4.99 (0.71%)
+``g_lane[3]`` clock buffer             VDD   4.40 (0.63%)    3.32 (0.47%)
+=====================================  ====  ==============  ==============
+
+The buffers moved by 0.9 to 1.5 um, but for ``g_dir[2]``'s, which sat on a
+strap pair already. Its VDD drop rose by 0.15 mV with the rebuild. The clock
+tree held its figures (the clock check, routed parasitics, no derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r08
+     - r11
+   * - ``clk`` insertion at SS, maximum
+     - 235.9 ps
+     - 234.9 ps
+   * - ``clk`` skew at SS
+     - 32.1 ps
+     - 30.7 ps
+   * - ``clk`` slew at TT
+     - 49.0 ps
+     - 49.2 ps
+
+Every instance of the final database is within the limit: the worst are
+13.62 mV on VSS (2.43% at 1.25 times) and 9.98 mV on VDD (1.78%), against 3%.
+The maps of run r11 are ``r11_ir_VDD.png`` and ``r11_ir_VSS.png``.
