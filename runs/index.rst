@@ -150,3 +150,13 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - -
      - -
+   * - `r11 <r11_release.rst>`_
+     - 2612218
+     - clean rebuild, SIGNOFF PASS, release run, hand-off
+     - +33
+     - 0
+     - +9
+     - -
+     - 0
+     - 49,157
+     - 7,090

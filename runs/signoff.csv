@@ -11,16 +11,16 @@ wfu,bench_virus_merge_rate,1
 wfu,bench_virus_min_live_pools,126
 wfu,bench_virus_window_end_ns,2704.2
 wfu,bench_virus_window_start_ns,482.2
-wfu,cell_area_um2,7093.02
+wfu,cell_area_um2,7090.49
 wfu,core_area_um2,15459.5
 wfu,die_area_um2,16574.5
 wfu,excepted_endpoints,1652
 wfu,exceptions,15
-wfu,hold_slack_ns,0.008686
+wfu,hold_slack_ns,0.008784
 wfu,max_delays_ns,1.111
 wfu,period_ns,1.111
-wfu,power_mw,61.4986
-wfu,setup_slack_ns,0.036615
+wfu,power_mw,61.5029
+wfu,setup_slack_ns,0.03252
 wfu,synth_cells,44048
 wfu,timed_endpoints,35374
-wfu,wire_length_um,338069
+wfu,wire_length_um,338127
