@@ -207,7 +207,7 @@ foreach corner {ss ff} {
 # are freed for hold alone. About five of them are expected at each register file input.
 repair_design
 repair_timing -setup -setup_margin 20
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
 
 # Hold repair puts some delay cells on the shared part of input paths. Setup is repaired

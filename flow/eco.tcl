@@ -61,7 +61,7 @@ global_route -start_incremental
 # The hold delay cells are freed for hold repair alone, as in the clock-tree stage.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 
@@ -109,24 +109,8 @@ puts "eco: $added cells added, $changed resized or moved, $removed removed, [dic
 global_route -end_incremental
 
 # fill and detailed route
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
-
-detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
-set channel [open $reports/eco_drc.rpt]
-set markers [regexp -all {violation type:} [read $channel]]
-close $channel
-if {$markers} {
-  error "the rerouted design has $markers router markers, listed in $reports/eco_drc.rpt"
-}
+fill_rows
+route_detail $reports/eco_drc.rpt
 
 # extracted timing after the changes
 extract $reports/eco_after.spef

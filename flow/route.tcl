@@ -69,29 +69,9 @@ if {[worst_slack -max -corner ss] < $setup_floor || [worst_slack -min -corner ff
   error "timing at global route is too far from met to route in detail"
 }
 
-# fill
-# Decaps and fillers close every row. They go in ahead of detailed routing, so that the router
-# sees the decaps' metal and no wire has to move for them afterwards. Each threshold flavour
-# has its own implant, so each gets fillers of its own kind.
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
-
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
-set channel [open $reports/route_drc.rpt]
-set markers [regexp -all {violation type:} [read $channel]]
-close $channel
-if {$markers} {
-  error "detailed routing left $markers markers, listed in $reports/route_drc.rpt"
-}
+# fill and detailed route
+fill_rows
+route_detail $reports/route_drc.rpt
 
 write_db $::env(STAGE_DB)
 write_def $::env(STAGE_DEF)

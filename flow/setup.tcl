@@ -33,6 +33,10 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 # Flops stay lvt scan flops, clock gates come from the RTL only, and rvt is the port driver.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_R DFF* SDFL* SDF*_SL ICG* DHL* DLL* TIE*_SL}
 
+# hold delay cells
+# They are barred with the other sub-unit cells above and freed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # scan twins of the synthesized flops, alike in pins but for SE and SI
 set scan_twin {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
@@ -83,5 +87,33 @@ proc check_supply {args} {
   }
   foreach net {VDD VSS} {
     check_power_grid -net $net {*}$args
+  }
+}
+
+# fill
+# Decaps and fillers close every row. They go in ahead of detailed routing, so that the router
+# sees the decaps' metal and no wire has to move for them afterwards. Each threshold flavour
+# has its own implant, so each gets fillers of its own kind.
+proc fill_rows {} {
+  set fillers {}
+  foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+}
+
+# detailed route that stops on any marker the router leaves
+proc route_detail {report} {
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 64 -verbose 1
+  set channel [open $report]
+  set markers [regexp -all {violation type:} [read $channel]]
+  close $channel
+  if {$markers} {
+    error "detailed routing left $markers markers, listed in $report"
   }
 }
