@@ -356,7 +356,8 @@ Reserved bits read 0 and ignore writes.
      - ``PARAMS``
      - read only
      - as built
-     - bits 7:0 pools, bits 15:8 ``SETS``, bits 19:16 ``CREDITS``
+     - bits 7:0 pools, bits 15:8 ``SETS``, bits 19:16 ``CREDITS``, bits 27:24
+       ``REVISION`` (1 from release 1.1, reserved and 0 in release 1.0)
    * - 0x040
      - ``OUTCOMES``
      - read only
@@ -407,12 +408,32 @@ Reserved bits read 0 and ignore writes.
      - read only
      - 0
      - Cycles with a warp ready to commit and ``ISSUE_EN`` set but no credit
+   * - 0x068
+     - ``URGENT_HOLD``
+     - read only
+     - 0
+     - Cycles of ``INTAKE_STALL`` in which urgency holds ``br_ready`` low
+       (release 1.1 on)
 
 The counters are 32 bits wide, wrap at 2^32, count only while
 ``CTRL.COUNT_EN`` is 1 and are cleared by a core reset and by ``CLEAR``.
 An event and a ``CLEAR`` write in the same cycle leave the counter at zero.
 A counter value read over AHB is sampled in one core cycle of the transfer, so
 it can lag the port activity by the few cycles of the crossing.
+
+``URGENT_HOLD`` counts cycle t + 1 when ``br_valid`` is high and ``br_ready``
+is low in cycle t + 1 and an urgent pool was live in cycle t, which is the
+urgency condition of the intake rule (see Branch intake). These are the cycles
+T + 2 to c + 1 of each urgent period (see Aging) in which an outcome waits.
+Such a cycle counts whether or not another condition of the rule also holds
+``br_ready`` low in it (``CTRL.INTAKE_EN`` at 0, or a full intake buffer), so
+every cycle counted by ``URGENT_HOLD`` is also counted by ``INTAKE_STALL``, and
+their difference counts the cycles in which no urgent pool was live in the
+cycle before. The memory test starts only with no pool live, so it never
+coincides with urgency.
+
+In release 1.0, offset 0x068 maps no register, so a transfer to it gets the
+ERROR response, and ``PARAMS`` bits 27:24 read 0.
 
 ``CTRL.INTAKE_EN`` = 0 stops acceptance only. Partial warps already accepted
 are still placed, and pools are still issued. ``CTRL.ISSUE_EN`` = 0 stops
