@@ -5,9 +5,10 @@ set -eo pipefail
 netlist=$1
 stages=$2
 out=$(realpath -m "$3")
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-clocks=$(python3 -c 'import json; print(", ".join("%r" % c["port"] for c in json.load(open("design.json"))["clocks"]))')
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${EQUIV_DESIGN:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+clocks=$(python3 -c 'import json, sys; print(", ".join("%r" % c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' "$design")
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 [ -f "$netlist" ] || { echo "equivalence: no netlist $netlist"; exit 1; }
 [ -f "$stages/ladder.txt" ] || { echo "equivalence: no synthesis stages in $stages"; exit 1; }
 
