@@ -45,6 +45,14 @@ def read_rail(path, nominal):
     return worst, lowest, highest
 
 
+def need_plotting():
+    try:
+        import matplotlib
+        import numpy
+    except ImportError as error:
+        raise CheckError(f"{error.name} is missing, install it with python3 -m pip install -r requirements.txt")
+
+
 def draw(path, rail, worst, supply, scale, limit):
     import matplotlib
     matplotlib.use("Agg")
@@ -94,6 +102,7 @@ def main():
 
     failed = 0
     try:
+        need_plotting()
         os.makedirs(args.out, exist_ok=True)
         for rail, level in rails.items():
             nominal = float(level)

@@ -25,8 +25,9 @@ orientation, and any other orientation needs the bump phase checked again.
    * - north
      - M5
      - ``clk`` at the centre of the edge (x = 78.3 um) and ``rst_n`` 2 um west
-       of it; the ``br_*`` ports spread over the middle 70% of the edge,
-       clear of the two directory stacks
+       of it; the ``br_*`` ports may take the middle 70% of the edge, clear
+       of the two directory stacks, and the pin placer puts all 132 of them
+       between x = 52.8 and 83.5 um
    * - south
      - M5
      - ``iss_mask[l]`` followed by ``iss_slots[6l+5:6l]`` for each lane l, in
@@ -102,8 +103,17 @@ insertion to the block's measured mean insertion of ``clk``, which is 213 ps
 at SS, 157 ps at TT and 125 ps at FF. The port budgets assume that the
 registers on both sides of each port see the same mean clock arrival, and any
 difference comes out of the port budget. 350 ps stays the cap of the block's
-insertion. A neighbour built to 350 ps would clock its registers about 137 ps
-after the block's at SS, which the port budgets do not allow for.
+insertion.
+
+Where the chip balances a neighbour to the 350 ps cap instead, the chip's tree
+must reach the block's ``clk`` pin later than the neighbour's clock pin by the
+difference between the neighbour's insertion and the block's mean insertion,
+so that both sides again see the same mean arrival. For a neighbour at 350 ps,
+run r11 gives that difference in the table below as 350 ps less the mean. A
+neighbour built to the cap at SS has less insertion at TT and FF, so the delay
+at those corners is the neighbour's own insertion there less the block's mean.
+The TT and FF figures of that row hold only for a neighbour that reaches
+350 ps at that corner.
 
 The figures are the clock check's on the final database of run r11, with the
 routed parasitics and without derates, from the pin to every register and
@@ -131,6 +141,10 @@ arrival at each pin.
      - 234.9
      - 171.3
      - 138.0
+   * - ``clk``, 350 ps less the mean
+     - 136.9
+     - 193.3
+     - 224.9
    * - ``hclk``, minimum
      - 93.8
      - 67.2
