@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+comma := ,
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
@@ -27,7 +28,7 @@ FUNC_SDC := constraints/func.sdc
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan place cts route eco final gds picture check clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds picture floorplan-picture check clean FORCE
 all: gds
 
 synth: $(BUILD)/synth.v
@@ -39,6 +40,7 @@ eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 picture: doc/layout.png
+floorplan-picture: doc/floorplan.png
 
 # content keys
 # A stage is redone when the key of its inputs changes. Each key file is rewritten only when
@@ -119,6 +121,7 @@ $(BUILD)/eco.odb $(BUILD)/eco.def &: $(BUILD)/keys/eco
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	STAGE_DB=$(BUILD)/eco.odb STAGE_DEF=$(BUILD)/eco.def STAGE_REPORTS=$(BUILD)/reports \
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
+	touch $(BUILD)/eco.odb $(BUILD)/eco.def
 
 # routed database, netlist and parasitics
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(BUILD)/keys/final
@@ -150,6 +153,16 @@ $(BUILD)/keys/picture: $(BUILD)/final.def FORCE
 doc/layout.png: $(BUILD)/keys/picture
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+# floorplan picture of the README
+# The fill, tap and decap cells and the supply grid are left out.
+FLOORPLAN_WIDTH := 480
+
+$(BUILD)/keys/floorplan_picture: $(BUILD)/final.def FORCE
+	@$(call content_key,$@,$< flow/floorplan_picture.py,FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) $(notdir $(CELL_LEFS)))
+
+doc/floorplan.png: $(BUILD)/keys/floorplan_picture
+	python3 flow/floorplan_picture.py --def $(BUILD)/final.def --lef "$(CELL_LEFS)" --width $(FLOORPLAN_WIDTH) --out $@
 
 # hand-off views
 # The kit has one set of extraction rules, so the routed SPEF serves the timing model of every
@@ -197,7 +210,7 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds: $(VIEWS)/$(
 PATHS := $(BUILD)/reports/paths
 PATH_MARGIN_PS := 50
 PATH_SESSIONS := func/ss func/ff shift/ss shift/ff
-PATH_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+PATH_SIGNOFF ?= build/signoff/$(SIGNOFF_CONFIG)/report.json
 
 $(PATHS)/%/setup.rpt $(PATHS)/%/hold.rpt $(PATHS)/%/lookup.rpt $(PATHS)/%/setup_ends.rpt $(PATHS)/%/hold_ends.rpt $(PATHS)/%/units.tsv: \
   $(BUILD)/final.odb $(BUILD)/final.spef flow/setup.tcl flow/path_report.tcl constraints/func.sdc constraints/shift.sdc
@@ -229,14 +242,30 @@ equiv: $(BUILD)/place.odb
 	SETS=$(SETS) $(EQUIVALENCE) $(EQUIV_NETLIST) $(BUILD)/synth_stages $(BUILD)/equiv
 
 # sign-off runs of ci
-sources:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
-	python3 checks/signoff_result.py build/signoff-ci/report.json PARTIAL PASS
+# Release 1.0 and the ECO of release 1.1 are judged side by side, each in a run of its own.
+CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1
+
+define ci_runs
+mkdir -p build
+for config in $(CI_CONFIGS); do \
+  signoff run signoff/$$config.toml -j $(THREADS) --only $(1) --out build/signoff-$(2)-$$config \
+    > build/signoff-$(2)-$$config.log 2>&1 & \
+done; \
+wait; \
+failed=0; \
+for config in $(CI_CONFIGS); do \
+  grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff-$(2)-$$config.log || tail -20 build/signoff-$(2)-$$config.log; \
+  python3 checks/signoff_result.py build/signoff-$(2)-$$config/report.json PARTIAL PASS || failed=1; \
+done; \
+[ $$failed -eq 0 ]
+endef
+
+sources: eco-sources
+	@$(call ci_runs,lock$(comma)design$(comma)bench,ci)
 
 # coverage joins the mutants from rtl freeze on
-mutants:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only coverage,mutants --out build/signoff-mutants
-	python3 checks/signoff_result.py build/signoff-mutants/report.json PARTIAL PASS
+mutants: eco-sources
+	@$(call ci_runs,coverage$(comma)mutants,mutants)
 
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place.def
@@ -323,22 +352,36 @@ ir-list:
 
 .PHONY: scan-sim fourstate slvt clock-check liberty-latency ir-list
 
-# whole sign-off and the own checks on the routed design
+# floorplan targets on the routed design, whose fill takes every free site
+floorplan-routed: $(BUILD)/final.def
+	python3 checks/floorplan_check.py --def $(BUILD)/final.def --routed --aspect-ratio $(ASPECT_RATIO) --setup flow/setup.tcl
+
+.PHONY: floorplan-routed
+
+# whole sign-off and the own checks on the routed design of each release
+# Release 1.0 is the design that the flow builds, and release 1.1 the ECO on its database.
 # Every step runs even after one fails, so that one run lists all the misses. The sign-off
 # step passes on its command's exit code alone.
-SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check liberty-latency ir-list paths
+SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check liberty-latency ir-list paths floorplan-routed
+SIGNOFF_CONFIG ?= $(DESIGN)
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 .PHONY: signoff signoff-run
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	@failed=0; results=; \
-	for step in signoff-run $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step CHECK_DESIGN=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef \
-	    IR_RUN=build/signoff/$(DESIGN); then result=passed; \
-	  else result=failed; failed=$$((failed + 1)); fi; \
-	  results="$$results$$step $$result"$$'\n'; \
+	for config in $(DESIGN) $(DESIGN)_eco1; do \
+	  if [ $$config = $(DESIGN) ]; then build=$(BUILD); level="BUILD=$(BUILD)"; \
+	  else build=$(ECO_BUILD); level="$(ECO_LEVEL)"; fi; \
+	  for step in signoff-run $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step $$level SIGNOFF_CONFIG=$$config CHECK_DESIGN=$$build/final.odb \
+	      CHECK_SPEF=$$build/final.spef IR_RUN=build/signoff/$$config PATH_SIGNOFF=build/signoff/$$config/report.json; \
+	    then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
+	    results="$$results$$config $$step $$result"$$'\n'; \
+	  done; \
 	done; \
-	grep '^SIGNOFF ' $(SIGNOFF_LOG) || echo "no sign-off verdict in $(SIGNOFF_LOG)"; \
+	for build in $(BUILD) $(ECO_BUILD); do \
+	  grep '^SIGNOFF ' $$build/logs/signoff.log || echo "no sign-off verdict in $$build/logs/signoff.log"; \
+	done; \
 	printf '%s' "$$results"; \
 	[ $$failed -eq 0 ]
 
@@ -347,7 +390,10 @@ SIGNOFF_ARGS ?=
 
 signoff-run:
 	mkdir -p $(BUILD)/logs
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG)
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG)
+
+# functional ECO of release 1.1
+include eco.mk
 
 # hand-off folder and committed views
 include handoff.mk

@@ -10,6 +10,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_REPORTS := setup hold max_slew max_capacitance max_fanout
 HANDOFF_CLOCKS := clk hclk
 HANDOFF_BUMPS := signoff/$(DESIGN)_bumps.toml
+HANDOFF_RELEASE ?= 1.0
 
 HANDOFF_DESIGN := $(addprefix $(HANDOFF)/design/,final.odb final.def) $(VIEW_FILES:$(VIEWS)/%=$(HANDOFF)/design/%)
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/design/$(DESIGN)_%.sdc)
@@ -19,8 +20,8 @@ HANDOFF_IR := $(addprefix $(HANDOFF)/reports/ir/,ir_VDD.png ir_VSS.png ir_VDD.ts
 HANDOFF_OTHER := $(addprefix $(HANDOFF)/reports/,report.json clock.log r06_ir_hot_spots.rst handoff_check.log)
 HANDOFF_FILES := $(HANDOFF_DESIGN) $(HANDOFF_TIMING) $(HANDOFF_IR) $(HANDOFF_OTHER)
 
-.PHONY: handoff views-commit
-handoff: $(HANDOFF)/MANIFEST.tsv
+.PHONY: handoff-folder views-commit
+handoff-folder: $(HANDOFF)/MANIFEST.tsv
 
 # routed database and views
 $(HANDOFF)/design/final.odb $(HANDOFF)/design/final.def: $(HANDOFF)/design/%: $(BUILD)/%
@@ -81,7 +82,7 @@ $(HANDOFF)/reports/handoff_check.log: $(HANDOFF)/design/$(DESIGN).lef $(HANDOFF)
 # It is written on every call, because the commit and the state of the tree change without
 # any file of the folder changing.
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_RUN)/report.json checks/handoff_manifest.py FORCE
-	python3 checks/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) --out $@ \
+	python3 checks/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) --release $(HANDOFF_RELEASE) --out $@ \
 	  --signed $(BUILD)/final.def=$(HANDOFF)/design/final.def --signed $(BUILD)/final.gds=$(HANDOFF)/design/$(DESIGN).gds \
 	  $(foreach mode,$(HANDOFF_MODES),--signed constraints/$(mode).sdc=constraints/$(mode).sdc) \
 	  $(HANDOFF_FILES:$(HANDOFF)/%=%)

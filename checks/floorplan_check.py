@@ -15,6 +15,7 @@ NORTH = re.compile(r"^(br_\w+|clk|rst_n)(\[\d+\])?$")
 SOUTH = re.compile(r"^iss_\w+(\[\d+\])?$")
 WEST = re.compile(r"^(ahb_\w+|hclk|hresetn|test_mode|scan_en|scan_in|scan_out)(\[\d+\])?$")
 FOLLOWED = re.compile(r"^(BUF|HB|INV)")
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 
 class CheckError(Exception):
@@ -150,6 +151,7 @@ class Floorplan:
         uy = max(r[1] for r in design["rows"]) + row_height
         self.core = (lx, ly, ux, uy)
         self.results = []
+        self.notes = []
 
     def report(self, name, ok, detail):
         self.results.append((name, ok, detail))
@@ -226,7 +228,7 @@ class Floorplan:
         self.report("aspect ratio", abs(ratio - target) <= tolerance * target,
                     "core %.3f x %.3f um, %.3f:1 (target %.2f:1)" % (ux - lx, uy - ly, ratio, target))
 
-    def check_utilization(self, target, tolerance):
+    def check_utilization(self, target, tolerance, routed):
         lx, ly, ux, uy = self.core
         area = 0.0
         unplaced = []
@@ -236,9 +238,15 @@ class Floorplan:
                 raise CheckError("no LEF size for %s" % comp["master"])
             if not comp["placed"]:
                 unplaced.append(name)
+            if routed and FILL.match(comp["master"]):
+                continue
             area += master["size"][0] * master["size"][1]
         share = area / ((ux - lx) * (uy - ly))
         self.report("placed", not unplaced, "%d unplaced cells%s" % (len(unplaced), ", such as " + unplaced[0] if unplaced else ""))
+        if routed:
+            self.notes.append(("utilization", "%.1f%% of the core without fill and decaps, not judged: the target "
+                               "holds at placement" % (100 * share)))
+            return
         self.report("utilization", abs(share - target) <= tolerance,
                     "%.1f%% of the core (target %.0f%% +- %.0f)" % (100 * share, 100 * target, 100 * tolerance))
 
@@ -498,6 +506,7 @@ def main():
     parser.add_argument("--aspect-tolerance", type=float, default=0.02)
     parser.add_argument("--channel", type=float, default=6.0, help="open core in front of each macro pin edge, um")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--routed", action="store_true", help="a routed DEF, whose fill takes every free site")
     args = parser.parse_args()
 
     try:
@@ -519,7 +528,7 @@ def main():
         plan = Floorplan(design, masters, row_height)
         plan.build_pin_index()
         plan.check_outline(args.aspect_ratio, args.aspect_tolerance)
-        plan.check_utilization(args.utilization, args.utilization_tolerance)
+        plan.check_utilization(args.utilization, args.utilization_tolerance, args.routed)
         plan.check_directory_macros()
         plan.check_lane_macros()
         plan.check_keepouts(halo, args.channel)
@@ -532,6 +541,8 @@ def main():
 
     for name, ok, detail in plan.results:
         print("%s  %-20s %s" % ("PASS" if ok else "FAIL", name, detail))
+    for name, detail in plan.notes:
+        print("NOTE  %-20s %s" % (name, detail))
     failed = [name for name, ok, _ in plan.results if not ok]
     print("FLOORPLAN %s" % ("FAIL: " + ", ".join(failed) if failed else "PASS"))
     return 1 if failed else 0

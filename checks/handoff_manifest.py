@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--run", required=True, help="output folder of the whole sign-off run")
     parser.add_argument("--signed", action="append", default=[], metavar="INPUT=FILE",
                         help="a file that must equal an input of the sign-off run; may be repeated")
+    parser.add_argument("--release", required=True, help="release that the folder hands over")
     parser.add_argument("--out", required=True, help="manifest to write")
     parser.add_argument("files", nargs="+", help="files of the folder, relative to it")
     args = parser.parse_args()
@@ -98,6 +99,7 @@ def main():
 
     tree = f"dirty, {len(changed)} changed or untracked paths" if changed else "clean"
     with open(args.out + ".new", "w") as out:
+        out.write(f"# release\t{args.release}\n")
         out.write(f"# commit\t{commit}\t{tree}\n")
         out.write(f"# sign-off run\t{args.run}\tname {report['name']}\tversion {report['version']}\t"
                   f"verdict {report['verdict']}\n")
@@ -110,7 +112,7 @@ def main():
             out.write(f"{sha}\t{size}\t{name}\n")
     os.replace(args.out + ".new", args.out)
 
-    print(f"commit {commit[:12]} ({tree}), sign-off run {report['name']} {report['version']} "
+    print(f"release {args.release}, commit {commit[:12]} ({tree}), sign-off run {report['name']} {report['version']} "
           f"{report['verdict']} of {stamp}")
     print(f"PASS handoff: {len(rows)} files in {args.folder}, listed in {args.out}")
     return 0

@@ -2,6 +2,7 @@
 """Shift a random pattern through every scan chain of a stitched netlist and check it at scan_out."""
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -12,6 +13,7 @@ import time
 CHAINS = 16
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 CHECKED_BITS = 1024
 
 
@@ -130,7 +132,8 @@ def trace_chains(ports, instances, aliases, outputs):
             raise CheckError(f"chain {index} holds no flop")
         chains.append((len(flops), inversions))
     scan_flops = [name for name, (_, pins) in instances.items() if "SI" in pins]
-    return chains, len(scan_flops) - len(on_chain)
+    plain_flops = sorted(name for name, (master, pins) in instances.items() if FLOP.match(master) and "SI" not in pins)
+    return chains, len(scan_flops) - len(on_chain), plain_flops
 
 
 def simulate(args, cycles):
@@ -187,6 +190,7 @@ def main():
     parser.add_argument("--extra", action="append", default=[], help="clock gate, macro and package models")
     parser.add_argument("--bench", default="tests/scan_tb.sv")
     parser.add_argument("--top", default="wfu")
+    parser.add_argument("--unscanned", default="u_reset_sync/stage*", help="the only flops that may have no scan input")
     parser.add_argument("--simulator", required=True, help="simulator command, to which the file list and plusargs are appended")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -200,9 +204,12 @@ def main():
 
         ports, instances, aliases = read_netlist(args.netlist, args.top)
         outputs = read_directions([args.models] + args.extra)
-        chains, unchained = trace_chains(ports, instances, aliases, outputs)
+        chains, unchained, plain_flops = trace_chains(ports, instances, aliases, outputs)
         if unchained:
             raise CheckError(f"{unchained} scan flops are on no chain")
+        outside = [name for name in plain_flops if not fnmatch.fnmatchcase(name, args.unscanned)]
+        if outside:
+            raise CheckError(f"flops without a scan input: {len(outside)}, such as {outside[0]}")
 
         longest = max(length for length, _ in chains)
         cycles = longest + CHECKED_BITS

@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, and the
 decisions taken beyond the plan were reviewed again. Each finding below was
 shown with a failing case.
 Findings R1 to R11 come from the first review and S1 to S3 from the second.
-Every fix is in the specification.
+Every fix is in the specification. E1 to E6 come from the review of the
+urgent-hold ECO plan of release 1.1, before the first ECO run, and their fixes
+are in that plan and its layout script.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +138,56 @@ Every fix is in the specification.
      - The default ``CREDITS`` is 8. Full rate needs ``CREDITS`` of at least
        4 plus the cycles from ``iss_valid`` to ``iss_credit``.
      - ``+test=credit``, ``+test=throughput``
+   * - E1
+     - ``urgent_q`` and ``event_q[10]`` on the leaf net of ``event_q[9]``
+       (driver at x 13.9, y 47.8 um) while they are placed near the intake
+       (x 53, y 94 um) add a branch of 70 to 85 um, about 11 fF, which raises
+       that leaf buffer's delay at SS from 31.5 to 40.3 ps and its slew from
+       26.4 to 45.3 ps on release flops outside the clock-tree exception.
+     - medium
+     - Each new sink joins the nearest net of the ``clk`` tree that clocks its
+       own kind of sink (flops or clock gates), after placement.
+     - run r12 (frozen ``clock_tree``, clock check)
+   * - E2
+     - One ICGx4 driving all 32 counter flops gives 45.5 to 61.2 ps of clock
+       slew at TT for 6.6 to 15 fF of wire, against the 60 ps limit. No
+       release gate drives more than 11 flops directly.
+     - medium
+     - The new gate drives its flops through three BUFx6f leaf buffers, the
+       cell and number of counter 9's gate, each amid a third of the flops.
+     - run r12 (clock check, sign-off ``clocks`` and ``electrical``)
+   * - E3
+     - Synthesis of the added logic alone names the event flop ``event_q``,
+       while the patched netlist has ``u_regs.event_q[10]``, so the proofs
+       cannot pair that register by name.
+     - medium
+     - The layout script gives the flop its index.
+     - run r12 (sign-off ``equiv`` and ``rtl``)
+   * - E4
+     - The added logic holds 34 DFFHQNx1 flops, and the scan-shift check
+       counted only cells with an SI pin, so unswapped flops would have been
+       left off every chain with the check passing.
+     - medium
+     - The script creates each new flop as its scan twin SDFHx1, and the
+       scan-shift check fails on any flop without a scan input other than the
+       two reset-synchronizer flops.
+     - scan-shift simulation on the ECO netlist (run r12)
+   * - E5
+     - The scan output of ``g_counter[9].value[0]`` reaches the next flop's SI
+       only through a hold buffer (``hold4502``), and counter 9's flops use
+       five scan-enable nets, so "between that flop and the flop its scan
+       output fed" and "the scan-enable net of counter 9's flops" are not
+       defined.
+     - low
+     - The new flops are stitched ahead of ``g_counter[9].value[0]``, from the
+       net that drove its SI, and take that flop's scan-enable net.
+     - run r12 (chain lengths, scan-shift simulation)
+   * - E6
+     - Tapping the ``br_valid`` and ``br_ready`` port nets puts gate inputs
+       and a long wire on the pins, beside their single port buffers.
+     - low
+     - The added logic reads the core side of each port buffer.
+     - run r12 (frozen ``ports`` and ``pins``, sign-off timing)
 
 Four rules were added without a failing case. Each reset has a minimum width
 (eight ``clk`` and four ``hclk`` cycles), so the bridge always sees a core

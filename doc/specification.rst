@@ -48,8 +48,13 @@ to a few hundred PCs (``+test=throughput``). When every partial warp brings a
 fresh PC, each one allocates a pool, lowest PC first leaves the high-PC pools
 to age, and urgency then holds ``br_ready`` low for a few cycles at a time.
 The testbench measures 0.92 (uniform) and 0.94 (divergent) placements a cycle
-for that stream at ``AGE.LIMIT`` 63, and 0.82 and 0.85 at the reset value of
-32. This is a limit of the issue order with aging and is not met by the design.
+for that stream at ``AGE.LIMIT`` 63, and the testbench of release 1.1 measures
+0.82 and 0.84 at the reset value of 32 (``+test=throughput``, run r12). This is
+a limit of the issue order with aging and is not met by the design. At 32,
+urgency holds ``br_ready`` low in all 358 stalled cycles of the uniform stream
+and in 446 of the 1,209 of the divergent one, where the split of each outcome
+over two cycles fills the intake buffer. At 63 the counts are 152 of 152 and
+196 of 741.
 
 Pools and memories
 ------------------
@@ -310,6 +315,17 @@ reset get the two-cycle ERROR response.
 
 ``CTRL.INTAKE_EN`` low holds ``br_ready`` low, and outcomes already accepted
 finish. ``CTRL.ISSUE_EN`` low stops commit. A running BIST forces both off.
+
+Release 1.1 adds the counter ``URGENT_HOLD`` and the field
+``PARAMS.REVISION`` (1) to the register block, as an ECO on the release 1.0
+database. ``INTAKE_STALL`` counts every stall of the intake, whatever holds
+``br_ready`` low, so software that tunes ``AGE.LIMIT`` for a workload cannot
+tell the urgency holds from the rest. A flop ``urgent_q`` samples the urgency
+term of the intake rule in the same cycle as ``br_ready``'s flop does, and
+counter 10 counts the intake stalls in which it is set, through the same
+``COUNT_EN`` gate, clock gate and clear as the other counters. The change adds
+34 flops to the register block, and its added logic, layout steps and checks
+are described in the urgent-hold ECO plan.
 
 Resets
 ------

@@ -45,3 +45,11 @@ build = "python3 tests/cases/turn_lane_macro.py build/wfu/place.def"
 command = "make -o build/wfu/place.def check"
 says = "FAIL  lane-record macros"
 needs = ["build/wfu/place.def"]
+
+# a flop that the ECO or the flow leaves off the chains
+[[fault]]
+name = "flop_off_chains"
+build = "make -o build/wfu/final.odb build/faults/plain/final.odb.v CHECK_DESIGN=build/wfu/final.odb CHECKS=build/faults/plain && python3 tests/cases/add_plain_flop.py build/faults/plain/final.odb.v"
+command = "make -o build/wfu/synth.v -o build/wfu/final.odb scan-sim CHECK_DESIGN=build/wfu/final.odb CHECKS=build/faults/plain"
+says = "FAIL scan shift: flops without a scan input: 1"
+needs = ["build/wfu/final.odb", "build/wfu/synth.v"]

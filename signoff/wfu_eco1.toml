@@ -1,0 +1,106 @@
+include = ["signoff/wfu.limits.toml", "signoff/wfu_bumps.toml"]
+design = "build/wfu_eco1/src/design.json"
+patience = 3
+
+[files]
+synth = "build/wfu_eco1/synth.v"
+def = "build/wfu_eco1/final.def"
+gds = "build/wfu_eco1/final.gds"
+
+# the ECO against the final database of release 1.0
+[frozen]
+start = "build/wfu/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.g_counter[10].u_clock_gate.*", "u_regs.g_counter[10].value*", "u_regs.urgent_q*", "u_regs.event_q[10]*"]
+reason = "the URGENT_HOLD counter adds its clock gate on a leaf of the clk tree, the gate's three leaf buffers and its 32 flops, and the sinks urgent_q and event_q[10] on a leaf of the clk tree; no release clock cell is moved, resized or removed"
+
+# estimate of the ECO plan before the first ECO run
+[[goal]]
+figure = "cells_added"
+max = 240
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
+
+[[rebuilt]]
+committed = "views/wfu.lef"
+built = "build/wfu_eco1/views/wfu.lef"
+
+[[rebuilt]]
+committed = "views/release-1.1/wfu_*.lib"
+built = "build/wfu_eco1/views/wfu_*.lib"
+
+[[rebuilt]]
+committed = "views/release-1.1/wfu_*.sdc"
+built = "build/wfu_eco1/views/wfu_*.sdc"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, and the ECO joins its flops to them"
+
+[power]
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "SEQ and NONSEQ are served alike, so only htrans[1] is read, and no register has a writable bit above bit 5"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage[1]"]
+reason = "the synchronized core reset reaches the fabric side only through the bridge's two-flop synchronizer, which tells the bridge that the core is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.req", "u_regs.ack"]
+reason = "four-phase request and acknowledge of the AHB bridge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.addr", "u_ahb_bridge.wdata", "u_ahb_bridge.write"]
+reason = "address, write data and direction are held in hclk flops from before the request rises until the acknowledge returns, and the core side samples them only when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.err"]
+reason = "read data and error are held in clk flops from before the acknowledge rises until the request falls, and the bridge samples them only when the synchronized acknowledge rises"
