@@ -367,7 +367,7 @@ SIGNOFF_CONFIG ?= $(DESIGN)
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 .PHONY: signoff signoff-run
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-synth eco-gds eco-views
 	@failed=0; results=; \
 	for config in $(DESIGN) $(DESIGN)_eco1; do \
 	  if [ $$config = $(DESIGN) ]; then build=$(BUILD); level="BUILD=$(BUILD)"; \
@@ -378,6 +378,10 @@ signoff: gds views eco-gds eco-views
 	    then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
 	    results="$$results$$config $$step $$result"$$'\n'; \
 	  done; \
+	done; \
+	for step in $(ECO_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
+	  results="$$results$(DESIGN)_eco1 $$step $$result"$$'\n'; \
 	done; \
 	for build in $(BUILD) $(ECO_BUILD); do \
 	  grep '^SIGNOFF ' $$build/logs/signoff.log || echo "no sign-off verdict in $$build/logs/signoff.log"; \

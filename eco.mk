@@ -17,6 +17,9 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 ECO_MADE := $(addprefix -o $(ECO_BUILD)/,synth.v final.odb final.def final.v final.spef)
 ECO_LEVEL := BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(DESIGN)_eco1 $(ECO_MADE)
 
+# checks of the ECO alone, which make signoff runs after both sign-offs
+ECO_CHECKS := eco-equiv eco-read-paths
+
 ifneq ($(BUILD),$(ECO_BUILD))
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_SRC)/design.json
@@ -109,3 +112,17 @@ $(ECO_COMMITTED_VIEWS): views/release-1.1/%: $(ECO_BUILD)/views/% FORCE
 	cmp -s $< $@ || cp $< $@
 
 endif
+
+# AHB read paths through the new read-data terms, at SS for setup and FF for hold
+ECO_READ_PATHS := $(ECO_BUILD)/reports/read_paths
+
+.PHONY: eco-read-paths
+eco-read-paths: $(ECO_BUILD)/final.odb
+	@for corner in ss ff; do \
+	  PATH_DB=$(ECO_BUILD)/final.odb PATH_SPEF=$(ECO_BUILD)/final.spef PATH_SDC=$(FUNC_SDC) PATH_CORNER=$$corner \
+	  PATH_REPORTS=$(ECO_READ_PATHS) THREADS=$(THREADS) \
+	  $(LAYOUT) $(ECO_DIR)/read_paths.tcl > $(ECO_BUILD)/logs/read_paths_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/logs/read_paths_$$corner.log; exit 1; }; \
+	  grep '^read path' $(ECO_BUILD)/logs/read_paths_$$corner.log; \
+	  ! grep -q '^FAIL' $(ECO_BUILD)/logs/read_paths_$$corner.log || exit 1; \
+	done
