@@ -39,7 +39,7 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-picture: doc/layout.png
+picture: runs/layout.png
 floorplan-picture: doc/floorplan.png
 
 # content keys
@@ -150,7 +150,7 @@ PICTURE_WIDTH := 600
 $(BUILD)/keys/picture: $(BUILD)/final.def FORCE
 	@$(call content_key,$@,$< flow/picture.tcl,PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE_VERSION))
 
-doc/layout.png: $(BUILD)/keys/picture
+runs/layout.png: $(BUILD)/keys/picture
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 

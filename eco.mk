@@ -129,3 +129,10 @@ eco-read-paths: $(ECO_BUILD)/final.odb
 	  grep '^read path' $(ECO_BUILD)/logs/read_paths_$$corner.log; \
 	  ! grep -q '^FAIL' $(ECO_BUILD)/logs/read_paths_$$corner.log || exit 1; \
 	done
+
+# picture of the added cells
+.PHONY: eco-picture
+eco-picture: runs/r12_eco_cells.png
+
+runs/r12_eco_cells.png: $(BUILD)/final.def $(ECO_BUILD)/final.def eco/cells_picture.py flow/floorplan_picture.py
+	python3 eco/cells_picture.py --start $(BUILD)/final.def --final $(ECO_BUILD)/final.def --lef "$(CELL_LEFS)" --out $@

@@ -295,7 +295,7 @@ in the layout.
      - Flops
    * - 0 to 14
      - ``clk``
-     - 536 each, 537 in chains 3 and 11
+     - 536 each, 537 in chains 3 and 11; chain 0 has 570 from release 1.1
    * - 15
      - ``hclk``
      - 59
@@ -303,9 +303,10 @@ in the layout.
 A test sets ``test_mode`` to 1 first, which bypasses the core reset
 synchronizer and opens every clock gate, then holds ``rst_n`` high, raises
 ``scan_en`` and shifts at up to 100 MHz on both clocks. Loading the longest
-chain takes 537 cycles. Capture is one cycle with ``scan_en`` at 0 and
-``test_mode`` still at 1. The scan-shift simulation of the project flushes a
-pattern through all 16 chains of the routed netlist in 1,561 cycles.
+chain takes 537 cycles, and 570 from release 1.1. Capture is one cycle with
+``scan_en`` at 0 and ``test_mode`` still at 1. The scan-shift simulation of
+the project flushes a pattern through all 16 chains of the routed netlist in
+1,561 cycles, and of the release 1.1 netlist in 1,594.
 
 Memory test
 -----------
@@ -322,6 +323,22 @@ takes 3,329. The result is read from
 lanes 0-7, 8-15, 16-23 and 24-31). While the test runs, ``br_ready`` is low
 and nothing is committed. The sequence is given in the specification, section
 Memory BIST.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the counter ``URGENT_HOLD`` (0x068) and
+``PARAMS.REVISION`` (1) as an ECO on the release 1.0 database, and supersedes
+it. Software tells the releases apart by ``REVISION``, which reads 0 in
+release 1.0. The ECO adds 219 cells in free sites of the register block's
+region and moves no cell of release 1.0, so the outline, pins, power grid,
+bump phase and LEF abstract are those of release 1.0: the LEF that release
+1.1 builds equals the committed ``views/wfu.lef``. Its Liberty and SDC views
+are committed in ``views/release-1.1/``. They differ from release 1.0's by
+fractions of a picosecond, and the SDC names other inner clock pins as the
+references of the port budgets, because the 34 new sinks move the mean
+insertion of ``clk`` by 0.1 ps. The clock, timing and power figures above hold
+for release 1.1 within the figures of run r13, which the README gives.
 
 Estimates
 ---------

@@ -160,3 +160,13 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 49,157
      - 7,090
+   * - `r12 <r12_eco_urgent_hold.rst>`_
+     - b434d91
+     - ECO of release 1.1 on the release 1.0 database, layout and logic checks
+     - +32
+     - 0
+     - +9
+     - -
+     - 0
+     - 49,376
+     - 7,118

@@ -47,5 +47,5 @@ The GDS is merged from the routed DEF and the kit's cell layouts. The two
 register files have no layout and stay as empty cells (black boxes), which
 is how the sign-off takes them.
 
-.. image:: ../doc/layout.png
+.. image:: layout.png
    :width: 600
