@@ -381,7 +381,7 @@ signoff: gds views eco-synth eco-gds eco-views
 	done; \
 	for step in $(ECO_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
-	  results="$$results$(DESIGN)_eco1 $$step $$result"$$'\n'; \
+	  results="$${results}$(DESIGN)_eco1 $$step $$result"$$'\n'; \
 	done; \
 	for build in $(BUILD) $(ECO_BUILD); do \
 	  grep '^SIGNOFF ' $$build/logs/signoff.log || echo "no sign-off verdict in $$build/logs/signoff.log"; \

@@ -49,7 +49,7 @@ fresh PC, each one allocates a pool, lowest PC first leaves the high-PC pools
 to age, and urgency then holds ``br_ready`` low for a few cycles at a time.
 The testbench measures 0.92 (uniform) and 0.94 (divergent) placements a cycle
 for that stream at ``AGE.LIMIT`` 63, and the testbench of release 1.1 measures
-0.82 and 0.84 at the reset value of 32 (``+test=throughput``, run r12). This is
+0.82 and 0.84 at the reset value of 32 (``+test=throughput``, run r13). This is
 a limit of the issue order with aging and is not met by the design. At 32,
 urgency holds ``br_ready`` low in all 358 stalled cycles of the uniform stream
 and in 446 of the 1,209 of the divergent one, where the split of each outcome

@@ -170,3 +170,14 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 49,376
      - 7,118
+   * - `r13 <r13_release_1_1.rst>`_
+     - 1bdc2aa
+     - clean rebuild of release 1.0 and the ECO, SIGNOFF PASS for both,
+       release run, hand-off of release 1.1
+     - +32
+     - 0
+     - +9
+     - -
+     - 0
+     - 49,376
+     - 7,118

@@ -24,3 +24,28 @@ wfu,setup_slack_ns,0.03252
 wfu,synth_cells,44048
 wfu,timed_endpoints,35374
 wfu,wire_length_um,338127
+wfu_eco1,bench_divergent_merge_rate,1
+wfu_eco1,bench_fresh_pc_divergent_merge_rate,0.937
+wfu_eco1,bench_fresh_pc_uniform_merge_rate,0.924
+wfu_eco1,bench_issue_rate,1
+wfu_eco1,bench_set_drain_cycles,4
+wfu_eco1,bench_uniform_merge_rate,1
+wfu_eco1,bench_virus_direct_issues,0
+wfu_eco1,bench_virus_issue_rate,1
+wfu_eco1,bench_virus_merge_rate,1
+wfu_eco1,bench_virus_min_live_pools,126
+wfu_eco1,bench_virus_window_end_ns,2704.2
+wfu_eco1,bench_virus_window_start_ns,482.2
+wfu_eco1,cell_area_um2,7118.22
+wfu_eco1,core_area_um2,15459.5
+wfu_eco1,die_area_um2,16574.5
+wfu_eco1,excepted_endpoints,1784
+wfu_eco1,exceptions,15
+wfu_eco1,hold_slack_ns,0.008784
+wfu_eco1,max_delays_ns,1.111
+wfu_eco1,period_ns,1.111
+wfu_eco1,power_mw,61.5124
+wfu_eco1,setup_slack_ns,0.032035
+wfu_eco1,synth_cells,43979
+wfu_eco1,timed_endpoints,35512
+wfu_eco1,wire_length_um,340483
