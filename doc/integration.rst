@@ -330,8 +330,8 @@ Release 1.1
 Release 1.1 adds the counter ``URGENT_HOLD`` (0x068) and
 ``PARAMS.REVISION`` (1) as an ECO on the release 1.0 database, and supersedes
 it. Software tells the releases apart by ``REVISION``, which reads 0 in
-release 1.0. The ECO adds 219 cells in free sites of the register block's
-region and moves no cell of release 1.0, so the outline, pins, power grid,
+release 1.0. The ECO adds 219 cells in free sites, most of them beside the
+other counters, and moves no cell of release 1.0, so the outline, pins, power grid,
 bump phase and LEF abstract are those of release 1.0: the LEF that release
 1.1 builds equals the committed ``views/wfu.lef``. Its Liberty and SDC views
 are committed in ``views/release-1.1/``. They differ from release 1.0's by
