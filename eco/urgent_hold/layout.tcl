@@ -202,6 +202,7 @@ proc nearest_reset {root target} {
   }
   return $best
 }
+
 # ports
 # The port nets keep their one buffer, so the added logic reads the core side of it.
 proc port_buffer_net {port} {
@@ -537,7 +538,10 @@ route_and_extract 0
 timing_summary "after round 0"
 set hold_margin $::env(ECO_HOLD_MARGIN)
 for {set round 1} {$round <= 2 && [worst_slack -min -corner ff] < $hold_margin} {incr round} {
-  set before [lmap inst [$block getInsts] { $inst getName }]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
   remove_fillers
   global_route -start_incremental
   unset_dont_use $hold_cells
@@ -546,7 +550,7 @@ for {set round 1} {$round <= 2 && [worst_slack -min -corner ff] < $hold_margin} 
   detailed_placement
   set touched {}
   foreach inst [$block getInsts] {
-    if {[$inst getName] in $before} continue
+    if {[dict exists $before [$inst getName]]} continue
     lappend added $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
