@@ -340,6 +340,21 @@ references of the port budgets, because the 34 new sinks move the mean
 insertion of ``clk`` by 0.1 ps. The clock, timing and power figures above hold
 for release 1.1 within the figures of run r13, which the README gives.
 
+1.0 GHz grade
+-------------
+
+The 1.0 GHz grade is the release 1.1 function rebuilt for ``clk`` at
+1.000 ns at SS (1.0 GHz), for shader cores that run faster. It takes the same
+slot: its outline, pins, power grid and bump map are those of release 1.1, and
+the LEF abstract that it builds must equal the committed ``views/wfu.lef``. The
+port budgets stay in nanoseconds, since the neighbours do not change: 400 ps
+at the branch intake, 450 ps at the issue port and 1.25 ns of ``hclk`` at AHB.
+The core reset wire and the clock-domain crossing wires are bounded to one
+core period, 1,000 ps, and the test ports to 40% of it, 400 ps. ``hclk`` at
+400 MHz and scan shift at 100 MHz are unchanged. The ``clk`` tree keeps its
+limits of 350 ps insertion and 80 ps skew at SS, TT and FF. Software sees the
+release 1.1 registers, ``PARAMS.REVISION`` = 1 included.
+
 Estimates
 ---------
 

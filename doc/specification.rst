@@ -881,3 +881,80 @@ half density, fresh PCs, every pool live and an issue every cycle. Its PCs are
 chosen to hash to sets with a way that has just been freed, so the selector
 and PC array stay busy, and it checks that direct issues stay near zero over
 the power window.
+
+1.0 GHz grade
+-------------
+
+The 1.0 GHz grade is a second speed bin of the release 1.1 function, for
+shader cores that run faster. It is rebuilt from synthesis to GDS and fits the
+same slot in the chip. Release 1.1 stays the 900 MHz part. The grade's targets
+are set here before its first layout.
+
+.. list-table:: Targets of the 1.0 GHz grade
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.0 GHz grade
+     - Release 1.1 (900 MHz)
+   * - ``clk`` at SS, 0.63 V, 100 C, functional mode
+     - 1.000 ns
+     - 1.111 ns
+   * - setup and hold
+     - met at every corner, 33 ps setup and 8 ps hold uncertainty, 5% derates
+       (10% on the register files' typical-only views)
+     - the same
+   * - ``hclk``; scan shift
+     - 400 MHz; 100 MHz
+     - the same
+   * - branch intake input and ``br_ready`` output delay
+     - 400 ps, so the intake keeps 600 ps of the cycle
+     - 400 ps, leaving 711 ps
+   * - issue port input and output delay
+     - 450 ps
+     - 450 ps
+   * - AHB input and output delay
+     - 1.25 ns of ``hclk``
+     - the same
+   * - test ports (40% of the period of each chain's clock)
+     - 400 ps on ``clk``, 1,000 ps on ``hclk``
+     - 444.4 ps on ``clk``, 1,000 ps on ``hclk``
+   * - core reset wire and clock-domain crossing wires
+     - at most one core period, 1,000 ps
+     - 1,111 ps
+   * - function
+     - release 1.1 exactly: ``URGENT_HOLD``, ``PARAMS.REVISION`` = 1, every
+       register and counter rule
+     - release 1.1
+   * - merge rate, uniform and divergent; issue rate
+     - 1.0 a cycle; 1.0 a cycle
+     - the same
+   * - acceptance to selectable; commit to ``iss_valid``
+     - at most 7 cycles; at most 6 cycles
+     - 4 (at most 7 behind another outcome); 3
+   * - outline, pins and bump map
+     - those of release 1.1: the grade's abstract equals the committed one,
+       die area at most 16,600 um2, macros in their release places
+     - 156.6 x 105.84 um
+   * - ``clk`` insertion and skew, over every register and register-file
+       clock pin, at SS, TT and FF
+     - at most 350 ps and 80 ps
+     - the same
+   * - SLVT share of cells
+     - at most 25%; LVT unrestricted
+     - the same
+   * - static IR drop at 1.25 times the virus power at 1.0 GHz
+     - at most 3% a rail (2.4% at the virus power)
+     - the same at 900 MHz
+
+The grade may use the room inside the latency bounds for a deeper pipeline.
+Where it does, this specification and the reference model give the grade's
+latencies, and the testbench's latency runs print the measured ones.
+Back-to-back merges into one set still run every cycle, and each sees the one
+before it, so the lookup loop from the directory read to the way PC of the
+next merge stays within one cycle.
+
+The sign-off takes the register files at their placeholder Liberty power plus
+the figures for 900 MHz in the power table above. The grade's power must stay
+above those figures scaled to 1.0 GHz, 1.11 mW for each 32x46 and 2.0 mW for
+each 128x64 register file, so that the IR analysis does not undercount them.
