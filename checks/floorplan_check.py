@@ -14,7 +14,9 @@ ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": 
 NORTH = re.compile(r"^(br_\w+|clk|rst_n)(\[\d+\])?$")
 SOUTH = re.compile(r"^iss_\w+(\[\d+\])?$")
 WEST = re.compile(r"^(ahb_\w+|hclk|hresetn|test_mode|scan_en|scan_in|scan_out)(\[\d+\])?$")
-FOLLOWED = re.compile(r"^(BUF|HB|INV)")
+# buffers, delay cells and inverters that a chain may pass through, clock inverters included,
+# which repair also puts on data nets
+FOLLOWED = re.compile(r"^(BUF|HB|INV|CKINV)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 
 
