@@ -23,8 +23,17 @@ PLACE_DENSITY ?= 0.65
 # clock tree, routing and sign-off views
 BACKEND_THREADS := 8
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/func.sdc
+# design description and constraints; a grade's build gives those of its patched copy
+DESIGN_JSON ?= design.json
+SDC_DIR ?= constraints
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC := $(SDC_DIR)/func.sdc
+SHIFT_SDC := $(SDC_DIR)/shift.sdc
+
+# floorplan script; a grade that keeps the release's slot adds the pins of its abstract
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PIN_ABSTRACT ?=
+FLOORPLAN_EXTRA := $(filter-out flow/floorplan.tcl,$(FLOORPLAN_SCRIPT)) $(PIN_ABSTRACT)
 
 export PLATFORM_DIR THREADS
 
@@ -56,7 +65,7 @@ $(BUILD)/keys/synth: FORCE
 	@$(call content_key,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,SETS=$(SETS) $(TOOL_SETTINGS))
 
 $(BUILD)/keys/floorplan: $(BUILD)/synth.v FORCE
-	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl,UTILIZATION=$(UTILIZATION) ASPECT_RATIO=$(ASPECT_RATIO) CORE=$(CORE_WIDTH)x$(CORE_HEIGHT) $(TOOL_SETTINGS))
+	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOORPLAN_EXTRA),UTILIZATION=$(UTILIZATION) ASPECT_RATIO=$(ASPECT_RATIO) CORE=$(CORE_WIDTH)x$(CORE_HEIGHT) $(TOOL_SETTINGS))
 
 $(BUILD)/keys/place: $(BUILD)/floorplan.odb FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/place.tcl,PLACE_DENSITY=$(PLACE_DENSITY) $(TOOL_SETTINGS))
@@ -84,9 +93,9 @@ $(BUILD)/synth.v: $(BUILD)/keys/synth
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/keys/floorplan
 	mkdir -p $(BUILD)/logs
 	NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) UTILIZATION=$(UTILIZATION) ASPECT_RATIO=$(ASPECT_RATIO) \
-	CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
+	CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) PIN_ABSTRACT=$(PIN_ABSTRACT) \
 	STAGE_DB=$(BUILD)/floorplan.odb STAGE_DEF=$(BUILD)/floorplan.def \
-	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || { tail -20 $(BUILD)/logs/floorplan.log; exit 1; }
+	$(LAYOUT) $(FLOORPLAN_SCRIPT) > $(BUILD)/logs/floorplan.log 2>&1 || { tail -20 $(BUILD)/logs/floorplan.log; exit 1; }
 
 # scan flops, placement, chains and repair
 $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/keys/place
@@ -176,7 +185,7 @@ MODEL_SDC := $(BUILD)/model.sdc
 views: $(VIEW_FILES)
 
 $(BUILD)/keys/views: $(BUILD)/final.odb FORCE
-	@$(call content_key,$@,$< $(BUILD)/final.spef $(FUNC_SDC) constraints/shift.sdc flow/setup.tcl \
+	@$(call content_key,$@,$< $(BUILD)/final.spef $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl \
 	  flow/abstract.tcl flow/mode_sdc.tcl flow/timing_model.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
 
 $(MODEL_SDC): $(BUILD)/keys/views
@@ -190,7 +199,7 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/keys/views
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/keys/views
 	mkdir -p $(VIEWS)
-	FINAL_DB=$(BUILD)/final.odb FINAL_SPEF=$(BUILD)/final.spef SDC=constraints/$*.sdc MODE_SDC=$@ \
+	FINAL_DB=$(BUILD)/final.odb FINAL_SPEF=$(BUILD)/final.spef SDC=$(SDC_DIR)/$*.sdc MODE_SDC=$@ \
 	THREADS=$(BACKEND_THREADS) \
 	$(LAYOUT) flow/mode_sdc.tcl > $(BUILD)/logs/view_$*_sdc.log 2>&1 || { tail -20 $(BUILD)/logs/view_$*_sdc.log; exit 1; }
 
@@ -213,9 +222,9 @@ PATH_SESSIONS := func/ss func/ff shift/ss shift/ff
 PATH_SIGNOFF ?= build/signoff/$(SIGNOFF_CONFIG)/report.json
 
 $(PATHS)/%/setup.rpt $(PATHS)/%/hold.rpt $(PATHS)/%/lookup.rpt $(PATHS)/%/setup_ends.rpt $(PATHS)/%/hold_ends.rpt $(PATHS)/%/units.tsv: \
-  $(BUILD)/final.odb $(BUILD)/final.spef flow/setup.tcl flow/path_report.tcl constraints/func.sdc constraints/shift.sdc
+  $(BUILD)/final.odb $(BUILD)/final.spef flow/setup.tcl flow/path_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	mkdir -p $(@D)
-	PATH_DB=$(BUILD)/final.odb PATH_SPEF=$(BUILD)/final.spef PATH_SDC=constraints/$(word 1,$(subst /, ,$*)).sdc \
+	PATH_DB=$(BUILD)/final.odb PATH_SPEF=$(BUILD)/final.spef PATH_SDC=$(SDC_DIR)/$(word 1,$(subst /, ,$*)).sdc \
 	PATH_CORNER=$(word 2,$(subst /, ,$*)) PATH_MARGIN=$(PATH_MARGIN_PS) PATH_REPORTS=$(@D) \
 	$(LAYOUT) flow/path_report.tcl > $(@D)/path_report.log 2>&1 || { tail -20 $(@D)/path_report.log; exit 1; }
 
@@ -242,8 +251,9 @@ equiv: $(BUILD)/place.odb
 	SETS=$(SETS) $(EQUIVALENCE) $(EQUIV_NETLIST) $(BUILD)/synth_stages $(BUILD)/equiv
 
 # sign-off runs of ci
-# Release 1.0 and the ECO of release 1.1 are judged side by side, each in a run of its own.
-CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1
+# Release 1.0, the ECO of release 1.1 and the 1.0 GHz grade are judged side by side, each in a
+# run of its own.
+CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz
 
 define ci_runs
 mkdir -p build
@@ -260,11 +270,11 @@ done; \
 [ $$failed -eq 0 ]
 endef
 
-sources: eco-sources
+sources: eco-sources grade-sources
 	@$(call ci_runs,lock$(comma)design$(comma)bench,ci)
 
 # coverage joins the mutants from rtl freeze on
-mutants: eco-sources
+mutants: eco-sources grade-sources
 	@$(call ci_runs,coverage$(comma)mutants,mutants)
 
 early: $(BUILD)/place.def
@@ -359,7 +369,8 @@ floorplan-routed: $(BUILD)/final.def
 .PHONY: floorplan-routed
 
 # whole sign-off and the own checks on the routed design of each release
-# Release 1.0 is the design that the flow builds, and release 1.1 the ECO on its database.
+# Release 1.0 is the design that the flow builds, release 1.1 the ECO on its database, and the
+# 1.0 GHz grade the release 1.1 function built again from its patched copy.
 # Every step runs even after one fails, so that one run lists all the misses. The sign-off
 # step passes on its command's exit code alone.
 SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check liberty-latency ir-list paths floorplan-routed
@@ -367,11 +378,14 @@ SIGNOFF_CONFIG ?= $(DESIGN)
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 .PHONY: signoff signoff-run
-signoff: gds views eco-synth eco-gds eco-views
+signoff: gds views eco-synth eco-gds eco-views grade-views
 	@failed=0; results=; \
-	for config in $(DESIGN) $(DESIGN)_eco1; do \
-	  if [ $$config = $(DESIGN) ]; then build=$(BUILD); level="BUILD=$(BUILD)"; \
-	  else build=$(ECO_BUILD); level="$(ECO_LEVEL)"; fi; \
+	for config in $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG); do \
+	  case $$config in \
+	    $(DESIGN)) build=$(BUILD); level="BUILD=$(BUILD)";; \
+	    $(DESIGN)_eco1) build=$(ECO_BUILD); level="$(ECO_LEVEL)";; \
+	    *) build=$(GRADE_BUILD); level="$(GRADE_LEVEL)";; \
+	  esac; \
 	  for step in signoff-run $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step $$level SIGNOFF_CONFIG=$$config CHECK_DESIGN=$$build/final.odb \
 	      CHECK_SPEF=$$build/final.spef IR_RUN=build/signoff/$$config PATH_SIGNOFF=build/signoff/$$config/report.json; \
@@ -383,7 +397,11 @@ signoff: gds views eco-synth eco-gds eco-views
 	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
 	  results="$${results}$(DESIGN)_eco1 $$step $$result"$$'\n'; \
 	done; \
-	for build in $(BUILD) $(ECO_BUILD); do \
+	for step in $(GRADE_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
+	  results="$${results}$(GRADE_CONFIG) $$step $$result"$$'\n'; \
+	done; \
+	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD); do \
 	  grep '^SIGNOFF ' $$build/logs/signoff.log || echo "no sign-off verdict in $$build/logs/signoff.log"; \
 	done; \
 	printf '%s' "$$results"; \
@@ -398,6 +416,9 @@ signoff-run:
 
 # functional ECO of release 1.1
 include eco.mk
+
+# 1.0 GHz grade of release 1.2
+include grade.mk
 
 # hand-off folder and committed views
 include handoff.mk

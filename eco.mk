@@ -96,16 +96,11 @@ eco-equiv: EQUIV_DESIGN = $(ECO_SRC)/design.json
 eco-equiv: $(ECO_BUILD)/final.odb $(ECO_SRC)/design.json
 	SETS=$(SETS) $(EQUIVALENCE) $(ECO_BUILD)/final.v $(ECO_BUILD)/synth_stages $(ECO_BUILD)/equiv
 
-# hand-off of release 1.1 and its committed views
+# committed views of release 1.1
 # The LEF is committed once, since the ECO leaves the abstract as it was in release 1.0, which
-# the ECO's sign-off shows by comparing the LEF just built with the committed one.
-.PHONY: handoff eco-views-commit
-# The IR lists are taken again from the sign-off run that is handed over, which may be a
-# release run made after make signoff.
-handoff:
-	$(MAKE) --no-print-directory ir-list $(ECO_LEVEL) IR_RUN=build/signoff/$(DESIGN)_eco1
-	$(MAKE) --no-print-directory handoff-folder $(ECO_LEVEL) HANDOFF_RUN=build/signoff/$(DESIGN)_eco1 HANDOFF_RELEASE=1.1
-
+# the ECO's sign-off shows by comparing the LEF just built with the committed one. The hand-off
+# of release 1.2, which holds release 1.1 as its 900 MHz part, is in grade.mk.
+.PHONY: eco-views-commit
 ECO_COMMITTED_VIEWS := $(addprefix views/release-1.1/$(DESIGN),_func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
 
 eco-views-commit: $(ECO_COMMITTED_VIEWS)

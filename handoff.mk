@@ -11,13 +11,14 @@ HANDOFF_REPORTS := setup hold max_slew max_capacitance max_fanout
 HANDOFF_CLOCKS := clk hclk
 HANDOFF_BUMPS := signoff/$(DESIGN)_bumps.toml
 HANDOFF_RELEASE ?= 1.0
+HANDOFF_HOTSPOTS ?= runs/r06_ir_hot_spots.rst
 
 HANDOFF_DESIGN := $(addprefix $(HANDOFF)/design/,final.odb final.def) $(VIEW_FILES:$(VIEWS)/%=$(HANDOFF)/design/%)
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/design/$(DESIGN)_%.sdc)
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_REPORTS:%=$(HANDOFF)/reports/timing/$(mode)/$(corner)/%.rpt)))
 HANDOFF_IR := $(addprefix $(HANDOFF)/reports/ir/,ir_VDD.png ir_VSS.png ir_VDD.tsv ir_VSS.tsv)
-HANDOFF_OTHER := $(addprefix $(HANDOFF)/reports/,report.json clock.log r06_ir_hot_spots.rst handoff_check.log)
+HANDOFF_OTHER := $(addprefix $(HANDOFF)/reports/,report.json clock.log ir_hot_spots.rst handoff_check.log)
 HANDOFF_FILES := $(HANDOFF_DESIGN) $(HANDOFF_TIMING) $(HANDOFF_IR) $(HANDOFF_OTHER)
 
 .PHONY: handoff-folder views-commit
@@ -54,7 +55,8 @@ $(HANDOFF_IR): $(HANDOFF)/reports/ir/%: $(BUILD)/checks/ir/% $(HANDOFF_RUN)/repo
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/reports/r06_ir_hot_spots.rst: runs/r06_ir_hot_spots.rst
+# record of the IR hot spots of the layout that is handed over
+$(HANDOFF)/reports/ir_hot_spots.rst: $(HANDOFF_HOTSPOTS)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -84,7 +86,7 @@ $(HANDOFF)/reports/handoff_check.log: $(HANDOFF)/design/$(DESIGN).lef $(HANDOFF)
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_RUN)/report.json checks/handoff_manifest.py FORCE
 	python3 checks/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) --release $(HANDOFF_RELEASE) --out $@ \
 	  --signed $(BUILD)/final.def=$(HANDOFF)/design/final.def --signed $(BUILD)/final.gds=$(HANDOFF)/design/$(DESIGN).gds \
-	  $(foreach mode,$(HANDOFF_MODES),--signed constraints/$(mode).sdc=constraints/$(mode).sdc) \
+	  $(foreach mode,$(HANDOFF_MODES),--signed $(SDC_DIR)/$(mode).sdc=$(SDC_DIR)/$(mode).sdc) \
 	  $(HANDOFF_FILES:$(HANDOFF)/%=%)
 
 # committed views

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off folder: each file's SHA-256, the commit and the sign-off run it comes from."""
+"""Manifest of a hand-off folder: each file's SHA-256, the commit, the sign-off run it comes from and
+the clock period that run signed off. With --index, the manifest of a release that holds several
+such folders, one for each grade."""
 
 import argparse
 import datetime
@@ -47,6 +49,66 @@ def read_run(folder):
     return path, report, stamp.strftime("%Y-%m-%dT%H:%M:%SZ"), digest(path)
 
 
+def clock_period(report, path):
+    period = report.get("figures", {}).get("period_clk_ns")
+    if not isinstance(period, (int, float)) or period <= 0:
+        raise CheckError(f"{path} gives no clk period (figure period_clk_ns)")
+    return float(period)
+
+
+def manifest_header(path):
+    header = {}
+    with open(path) as stream:
+        for line in stream:
+            if not line.startswith("# "):
+                break
+            key, _, value = line[2:].rstrip("\n").partition("\t")
+            header[key] = value
+    return header
+
+
+def write_index(args):
+    """Release manifest: each grade folder with its clock, sign-off run and manifest digest."""
+    if os.path.exists(args.out):
+        os.remove(args.out)
+    rows = []
+    try:
+        commit = git("rev-parse", "HEAD").strip()
+        changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+        for folder in args.files:
+            manifest = os.path.join(args.folder, folder, "MANIFEST.tsv")
+            if not os.path.isfile(manifest):
+                raise CheckError(f"{manifest} is missing")
+            header = manifest_header(manifest)
+            for key in ("release", "commit", "sign-off run", "clk period"):
+                if key not in header:
+                    raise CheckError(f"{manifest} has no line for {key}")
+            if header["release"] != args.release:
+                raise CheckError(f"{manifest} hands over release {header['release']}, not {args.release}")
+            if header["commit"].split("\t")[0] != commit:
+                raise CheckError(f"{manifest} was written at another commit")
+            rows.append((folder, header["clk period"].split("\t")[0], header["sign-off run"].split("\t")[0],
+                         digest(manifest)))
+        present = {name for name in os.listdir(args.folder)} - {os.path.basename(args.out), os.path.basename(args.out) + ".new"}
+        stale = sorted(present - set(args.files))
+        if stale:
+            raise CheckError(f"{args.folder} holds entries that are not grades of the release: {', '.join(stale)}")
+    except (CheckError, OSError) as error:
+        print(f"FAIL handoff: {error}")
+        return 1
+    tree = f"dirty, {len(changed)} changed or untracked paths" if changed else "clean"
+    with open(args.out + ".new", "w") as out:
+        out.write(f"# release\t{args.release}\n")
+        out.write(f"# commit\t{commit}\t{tree}\n")
+        out.write("grade\tclk period\tsign-off run\tmanifest sha256\n")
+        for row in rows:
+            out.write("\t".join(row) + "\n")
+    os.replace(args.out + ".new", args.out)
+    print(f"release {args.release}, commit {commit[:12]} ({tree}): " + ", ".join(f"{r[0]} at {r[1]}" for r in rows))
+    print(f"PASS handoff: {len(rows)} grades in {args.folder}, listed in {args.out}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="hand-off folder")
@@ -55,8 +117,12 @@ def main():
                         help="a file that must equal an input of the sign-off run; may be repeated")
     parser.add_argument("--release", required=True, help="release that the folder hands over")
     parser.add_argument("--out", required=True, help="manifest to write")
-    parser.add_argument("files", nargs="+", help="files of the folder, relative to it")
+    parser.add_argument("--index", action="store_true",
+                        help="write the release's manifest over the grade folders named as files, each with its own")
+    parser.add_argument("files", nargs="+", help="files of the folder, relative to it; with --index, grade folders")
     args = parser.parse_args()
+    if args.index:
+        return write_index(args)
 
     # a failed collection leaves no manifest behind
     if os.path.exists(args.out):
@@ -64,6 +130,7 @@ def main():
 
     try:
         report_path, report, stamp, report_digest = read_run(args.run)
+        period = clock_period(report, report_path)
 
         # the hand-off must hold what the sign-off run judged
         for pair in args.signed:
@@ -104,6 +171,7 @@ def main():
         out.write(f"# sign-off run\t{args.run}\tname {report['name']}\tversion {report['version']}\t"
                   f"verdict {report['verdict']}\n")
         out.write(f"# sign-off report\t{report_path}\tsha256 {report_digest}\twritten {stamp}\n")
+        out.write(f"# clk period\t{period:g} ns\t{1.0 / period:.3g} GHz at SS\n")
         for pair in args.signed:
             name, _, path = pair.partition("=")
             out.write(f"# signed input\t{name}\tsha256 {report['inputs'][name]}\n")

@@ -1,0 +1,97 @@
+# 1.0 GHz grade: the release 1.1 function rebuilt for clk at 1.000 ns in the same slot
+# The grade's sources are a copy of the sources with the ECO's patches of release 1.1 and then
+# the grade's own patches applied (grades/1ghz/plan.rst says why). The copy is built from
+# synthesis to GDS by the generic rules above, in a call of make with BUILD, the design
+# description and the constraints set to the copy's, the outline of release 1.0 given, and the
+# signal pins taken from the committed abstract.
+GRADE := 1ghz
+GRADE_DIR := grades/$(GRADE)
+GRADE_CONFIG := $(DESIGN)_$(GRADE)
+GRADE_BUILD := build/$(GRADE_CONFIG)
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_PATCHES := $(sort $(wildcard $(GRADE_DIR)/*.patch))
+GRADE_SOURCES := $(ECO_SOURCES) constraints/func.sdc constraints/shift.sdc
+
+# core of release 1.0 (die 156.6 x 105.84 um with the 2.16 um margin of the floorplan)
+GRADE_CORE_WIDTH := 152.28
+GRADE_CORE_HEIGHT := 101.52
+
+GRADE_SETTINGS := DESIGN_JSON=$(GRADE_SRC)/design.json SDC_DIR=$(GRADE_SRC)/constraints \
+  CORE_WIDTH=$(GRADE_CORE_WIDTH) CORE_HEIGHT=$(GRADE_CORE_HEIGHT) FLOORPLAN_SCRIPT=flow/floorplan_pins.tcl \
+  PIN_ABSTRACT=views/$(DESIGN).lef
+GRADE_LEVEL := BUILD=$(GRADE_BUILD) $(GRADE_SETTINGS) SIGNOFF_CONFIG=$(GRADE_CONFIG)
+
+# The grade's folder is only ever built with the grade's settings; any other call would lay out
+# the design again on the default floorplan with the release's constraints.
+ifeq ($(BUILD),$(GRADE_BUILD))
+GRADE_GIVEN := DESIGN_JSON=$(DESIGN_JSON) SDC_DIR=$(SDC_DIR) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
+  FLOORPLAN_SCRIPT=$(FLOORPLAN_SCRIPT) PIN_ABSTRACT=$(PIN_ABSTRACT)
+ifneq ($(strip $(GRADE_GIVEN)),$(strip $(GRADE_SETTINGS)))
+$(error $(GRADE_BUILD) takes only the grade's settings: $(strip $(GRADE_SETTINGS)))
+endif
+endif
+
+# checks of the grade alone, which make signoff runs after the sign-offs
+GRADE_CHECKS := grade-equiv
+
+ifneq ($(BUILD),$(GRADE_BUILD))
+.PHONY: grade-sources grade grade-gds grade-views grade-equiv grade-views-commit
+
+grade-sources: $(GRADE_SRC)/design.json
+
+$(GRADE_BUILD)/keys/grade_sources: FORCE
+	@$(call content_key,$@,$(GRADE_SOURCES) $(ECO_PATCHES) $(GRADE_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(GRADE_PATCHES))
+
+# patched copy of the sources: the ECO's patches first, then the grade's
+$(GRADE_SRC)/design.json: $(GRADE_BUILD)/keys/grade_sources
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp --parents $(GRADE_SOURCES) $(GRADE_SRC)/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	python3 eco/design_copy.py $(GRADE_SRC)
+
+# routed database, merged layout and views of the grade
+grade: grade-gds
+grade-gds: grade-sources
+	$(MAKE) --no-print-directory gds $(GRADE_LEVEL)
+
+grade-views: grade-gds
+	$(MAKE) --no-print-directory views $(GRADE_LEVEL)
+
+# final netlist of the grade against the grade's RTL
+grade-equiv: EQUIV_DESIGN = $(GRADE_SRC)/design.json
+grade-equiv: grade-gds
+	SETS=$(SETS) $(EQUIVALENCE) $(GRADE_BUILD)/final.v $(GRADE_BUILD)/synth_stages $(GRADE_BUILD)/equiv
+
+# committed views of the grade; its LEF must equal release 1.0's, which the sign-off compares
+GRADE_COMMITTED_VIEWS := $(addprefix views/grade-$(GRADE)/$(DESIGN),_func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
+
+grade-views-commit: $(GRADE_COMMITTED_VIEWS)
+
+$(GRADE_COMMITTED_VIEWS): views/grade-$(GRADE)/%: $(GRADE_BUILD)/views/% FORCE
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+# hand-off of release 1.2: release 1.1 as the 900 MHz part and the 1.0 GHz grade, each in a
+# folder of its own with its manifest, and the release's manifest over both
+# The IR lists are taken again from the sign-off run that is handed over, which may be a
+# release run made after make signoff.
+HANDOFF_ROOT := build/handoff
+HANDOFF_GRADES := 900mhz 1ghz
+GRADE_HOTSPOTS := runs/r15_1ghz_ir_hot_spots.rst
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_ROOT)
+	$(MAKE) --no-print-directory ir-list $(ECO_LEVEL) IR_RUN=build/signoff/$(DESIGN)_eco1
+	$(MAKE) --no-print-directory handoff-folder $(ECO_LEVEL) HANDOFF=$(HANDOFF_ROOT)/900mhz \
+	  HANDOFF_RUN=build/signoff/$(DESIGN)_eco1 HANDOFF_RELEASE=1.2
+	$(MAKE) --no-print-directory ir-list $(GRADE_LEVEL) IR_RUN=build/signoff/$(GRADE_CONFIG)
+	$(MAKE) --no-print-directory handoff-folder $(GRADE_LEVEL) HANDOFF=$(HANDOFF_ROOT)/1ghz \
+	  HANDOFF_RUN=build/signoff/$(GRADE_CONFIG) HANDOFF_RELEASE=1.2 HANDOFF_HOTSPOTS=$(GRADE_HOTSPOTS)
+	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --run build/signoff/$(GRADE_CONFIG) \
+	  --release 1.2 --out $(HANDOFF_ROOT)/MANIFEST.tsv $(HANDOFF_GRADES)
+
+endif
