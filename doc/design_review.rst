@@ -7,7 +7,8 @@ shown with a failing case.
 Findings R1 to R11 come from the first review and S1 to S3 from the second.
 Every fix is in the specification. E1 to E6 come from the review of the
 urgent-hold ECO plan of release 1.1, before the first ECO run, and their fixes
-are in that plan and its layout script.
+are in that plan and its layout script. G1 to G3 come from the review of the
+1.0 GHz grade's plan, after its timing study and before its layout of run r15.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +189,36 @@ are in that plan and its layout script.
      - low
      - The added logic reads the core side of each port buffer.
      - run r12 (frozen ``ports`` and ``pins``, sign-off timing)
+   * - G1
+     - At 1.000 ns the throughput run fails: in the window from cycle 18,746
+       the ``URGENT_HOLD`` reference is 447 to 448 where the run requires it
+       exact. Stall 20,243 is open because the intake buffer is full then, a
+       pool may or may not have turned urgent at the tick of 20,241, and the
+       model lets a commit in 20,242 end urgency although that commit's pool
+       cannot be urgent before 20,260.
+     - high
+     - The grade's model lets a commit end urgency only where the committed
+       pool may be urgent then (``grades/1ghz/model.patch``); the bench is
+       unchanged.
+     - the grade's bench runs (run r15); by hand, all twelve runs with the
+       grade's model at 1.111 ns, and an RTL copy with ``URGENT_HOLD`` one
+       higher, which failed nine runs at each period
+   * - G2
+     - A call of ``make paths`` on ``build/wfu_1ghz`` without the grade's
+       settings laid the design out again on the default floorplan: 221 of
+       512 signal pins moved off the committed abstract (``scan_en`` at
+       y 65.184 um instead of 99.264 um), and the views and GDS no longer
+       matched the database that a running sign-off read.
+     - high
+     - ``grade.mk`` stops any call on ``build/wfu_1ghz`` whose settings are not
+       the grade's; the grade was built again and signed off in one run.
+     - run r15 (``rebuilt`` LEF, pin comparison with ``views/wfu.lef``)
+   * - G3
+     - The stage table of the plan did not match the logs of that re-laid-out
+       build (placed +34.9 ps against +41.8 ps).
+     - low
+     - The table is the grade build's, which run r15 reproduced.
+     - run r15 logs
 
 Four rules were added without a failing case. Each reset has a minimum width
 (eight ``clk`` and four ``hclk`` cycles), so the bridge always sees a core
