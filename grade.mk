@@ -74,6 +74,13 @@ $(GRADE_COMMITTED_VIEWS): views/grade-$(GRADE)/%: $(GRADE_BUILD)/views/% FORCE
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
+# floorplan picture of the grade's routed design, drawn like the README's
+.PHONY: grade-picture
+grade-picture: runs/r15_1ghz_floorplan.png
+
+runs/r15_1ghz_floorplan.png: $(GRADE_BUILD)/final.def flow/floorplan_picture.py
+	python3 flow/floorplan_picture.py --def $(GRADE_BUILD)/final.def --lef "$(CELL_LEFS)" --width $(FLOORPLAN_WIDTH) --out $@
+
 # hand-off of release 1.2: release 1.1 as the 900 MHz part and the 1.0 GHz grade, each in a
 # folder of its own with its manifest, and the release's manifest over both
 # The IR lists are taken again from the sign-off run that is handed over, which may be a

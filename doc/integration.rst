@@ -355,6 +355,43 @@ core period, 1,000 ps, and the test ports to 40% of it, 400 ps. ``hclk`` at
 limits of 350 ps insertion and 80 ps skew at SS, TT and FF. Software sees the
 release 1.1 registers, ``PARAMS.REVISION`` = 1 included.
 
+The grade's Liberty and SDC views are committed in ``views/grade-1ghz/``, and
+its LEF is ``views/wfu.lef``. The Liberty views are timed at 1.000 ns from the
+grade's constraints without the port drivers, in one session a corner, as for
+release 1.0. The grade's ``clk`` tree is its own, so a chip that takes the
+grade balances to the grade's figures below (clock check on the final
+database of run r15, measured as in the table above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - 1.0 GHz grade, ``clk`` insertion (ps)
+     - SS
+     - TT
+     - FF
+   * - minimum
+     - 195.2
+     - 145.6
+     - 115.5
+   * - mean
+     - 209.6
+     - 153.4
+     - 122.2
+   * - maximum
+     - 232.9
+     - 170.8
+     - 136.4
+   * - 350 ps less the mean
+     - 140.4
+     - 196.6
+     - 227.8
+
+Where a neighbour sits at the 350 ps cap, the chip's tree must reach the
+grade's ``clk`` pin 140.4 ps later than the neighbour's clock pin at SS, and
+196.6 ps and 227.8 ps later at TT and FF for a neighbour that reaches 350 ps
+at those corners.
+
 Estimates
 ---------
 

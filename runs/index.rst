@@ -181,3 +181,25 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 49,376
      - 7,118
+   * - `r14 <r14_1ghz_timing_study.rst>`_
+     - e9be08b
+     - timing study of the 1.0 GHz grade: release 1.1 timed at 1.000 ns,
+       then synthesized at 1.000 ns and routed; first sign-off stopped
+     - -84.5 (release 1.1 at 1.000 ns); +26.5 routed
+     - -
+     - +8
+     - -
+     - 0
+     - 50,397
+     - 7,190
+   * - `r15 <r15_1ghz_grade.rst>`_
+     - 34cce54
+     - the 1.0 GHz grade to GDS and views, SIGNOFF PASS at 1.000 ns, own
+       checks
+     - +36
+     - 0
+     - +8
+     - -
+     - 0
+     - 50,397
+     - 7,190

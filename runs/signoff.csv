@@ -24,6 +24,31 @@ wfu,setup_slack_ns,0.03252
 wfu,synth_cells,44048
 wfu,timed_endpoints,35374
 wfu,wire_length_um,338127
+wfu_1ghz,bench_divergent_merge_rate,1
+wfu_1ghz,bench_fresh_pc_divergent_merge_rate,0.935
+wfu_1ghz,bench_fresh_pc_uniform_merge_rate,0.919
+wfu_1ghz,bench_issue_rate,1
+wfu_1ghz,bench_set_drain_cycles,4
+wfu_1ghz,bench_uniform_merge_rate,1
+wfu_1ghz,bench_virus_direct_issues,0
+wfu_1ghz,bench_virus_issue_rate,1
+wfu_1ghz,bench_virus_merge_rate,1
+wfu_1ghz,bench_virus_min_live_pools,126
+wfu_1ghz,bench_virus_window_end_ns,2437
+wfu_1ghz,bench_virus_window_start_ns,437
+wfu_1ghz,cell_area_um2,7189.7
+wfu_1ghz,core_area_um2,15459.5
+wfu_1ghz,die_area_um2,16574.5
+wfu_1ghz,excepted_endpoints,1784
+wfu_1ghz,exceptions,15
+wfu_1ghz,hold_slack_ns,0.007898
+wfu_1ghz,max_delays_ns,1
+wfu_1ghz,period_ns,1
+wfu_1ghz,power_mw,67.0495
+wfu_1ghz,setup_slack_ns,0.035712
+wfu_1ghz,synth_cells,44055
+wfu_1ghz,timed_endpoints,35512
+wfu_1ghz,wire_length_um,337480
 wfu_eco1,bench_divergent_merge_rate,1
 wfu_eco1,bench_fresh_pc_divergent_merge_rate,0.937
 wfu_eco1,bench_fresh_pc_uniform_merge_rate,0.924
