@@ -171,7 +171,7 @@ def main():
         out.write(f"# sign-off run\t{args.run}\tname {report['name']}\tversion {report['version']}\t"
                   f"verdict {report['verdict']}\n")
         out.write(f"# sign-off report\t{report_path}\tsha256 {report_digest}\twritten {stamp}\n")
-        out.write(f"# clk period\t{period:g} ns\t{1.0 / period:.3g} GHz at SS\n")
+        out.write(f"# clk period\t{period:.3f} ns\t{1000.0 / period:.0f} MHz at SS\n")
         for pair in args.signed:
             name, _, path = pair.partition("=")
             out.write(f"# signed input\t{name}\tsha256 {report['inputs'][name]}\n")
