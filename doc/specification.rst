@@ -954,6 +954,11 @@ Back-to-back merges into one set still run every cycle, and each sees the one
 before it, so the lookup loop from the directory read to the way PC of the
 next merge stays within one cycle.
 
+The grade keeps release 1.1's RTL unchanged (the timing study and the fixes are
+in the grade's plan), so its pipeline and latencies are those of the tables
+above: selectable 4 cycles after acceptance (5 for a second part, at most 7
+behind another outcome) and ``iss_valid`` 3 cycles after the commit.
+
 The sign-off takes the register files at their placeholder Liberty power plus
 the figures for 900 MHz in the power table above. The grade's power must stay
 above those figures scaled to 1.0 GHz, 1.11 mW for each 32x46 and 2.0 mW for
