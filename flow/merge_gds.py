@@ -52,6 +52,11 @@ if missing:
     print("cells without a layout: " + " ".join(sorted(missing)))
     sys.exit(1)
 
-design.write(out_file)
+# The library and structure headers get no write time, so that the same layout streams to the
+# same bytes in every build.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+design.write(out_file, save)
 print(f"wrote {out_file}: top {top.name}, {len(known & set(c.name for c in design.each_cell()))} cell layouts, "
       f"black boxes {' '.join(sorted(boxes))}")
