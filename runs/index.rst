@@ -203,3 +203,14 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 50,397
      - 7,190
+   * - `r16 <r16_release_1_2.rst>`_
+     - b7bdd01
+     - clean rebuild of releases 1.0 and 1.1 and the 1.0 GHz grade, SIGNOFF
+       PASS for all three, the grade's release run, hand-off of release 1.2
+     - +36 (grade)
+     - 0
+     - +8
+     - -
+     - 0
+     - 50,397
+     - 7,190
