@@ -113,6 +113,8 @@ they are equal but for those time stamps:
    PASS gds compare: 8041408 records equal, 188 of them differing only in their time stamps
 
 After the release, commit 01aed83 made the merge write no time stamps, and two
-builds of release 1.0's GDS then gave the same bytes; from that commit on a
+builds of release 1.0's GDS then gave the same bytes, which the sign-off's
+``drc`` and ``lvs`` checks passed (``--only drc,lvs``). From that commit on a
 rebuild gives byte-equal GDS files, though not those of r13 or r16, whose
-stamps are their own.
+stamps are their own. CI passed on commit 92902d6, after the records, in
+13.4 min.
