@@ -393,13 +393,9 @@ signoff: gds views eco-synth eco-gds eco-views grade-views
 	    results="$$results$$config $$step $$result"$$'\n'; \
 	  done; \
 	done; \
-	for step in $(ECO_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
-	  results="$${results}$(DESIGN)_eco1 $$step $$result"$$'\n'; \
-	done; \
-	for step in $(GRADE_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
-	  results="$${results}$(GRADE_CONFIG) $$step $$result"$$'\n'; \
+	for item in $(ECO_CHECKS:%=$(DESIGN)_eco1/%) $(GRADE_CHECKS:%=$(GRADE_CONFIG)/%); do \
+	  if $(MAKE) --no-print-directory $${item#*/}; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
+	  results="$${results}$${item%%/*} $${item#*/} $$result"$$'\n'; \
 	done; \
 	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD); do \
 	  grep '^SIGNOFF ' $$build/logs/signoff.log || echo "no sign-off verdict in $$build/logs/signoff.log"; \

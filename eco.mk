@@ -12,6 +12,18 @@ ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/cells/*.sv tb/macros/*.sv model/*.sv))
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
+# patched copy: folder, sources, patches in the order they apply; the copy's design description
+# then names the copy's files
+define patched_copy
+rm -rf $(1)
+mkdir -p $(1)
+cp --parents $(2) $(1)/
+for patch in $(3); do \
+  patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+done
+python3 eco/design_copy.py $(1)
+endef
+
 # The ECO's build folder is also built by the generic rules above, for its merged layout, views
 # and checks, by a call of make with BUILD set to it and its own files marked as made.
 ECO_MADE := $(addprefix -o $(ECO_BUILD)/,synth.v final.odb final.def final.v final.spef)
@@ -30,13 +42,7 @@ $(ECO_BUILD)/keys/eco_sources: FORCE
 
 # patched copy of the sources
 $(ECO_SRC)/design.json: $(ECO_BUILD)/keys/eco_sources
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	python3 eco/design_copy.py $(ECO_SRC)
+	$(call patched_copy,$(ECO_SRC),$(ECO_SOURCES),$(ECO_PATCHES))
 
 # whole netlist of the patched RTL, the reference of the proofs
 $(ECO_BUILD)/keys/eco_synth: $(ECO_SRC)/design.json FORCE

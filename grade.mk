@@ -44,13 +44,7 @@ $(GRADE_BUILD)/keys/grade_sources: FORCE
 
 # patched copy of the sources: the ECO's patches first, then the grade's
 $(GRADE_SRC)/design.json: $(GRADE_BUILD)/keys/grade_sources
-	rm -rf $(GRADE_SRC)
-	mkdir -p $(GRADE_SRC)
-	cp --parents $(GRADE_SOURCES) $(GRADE_SRC)/
-	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do \
-	  patch -d $(GRADE_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
-	done
-	python3 eco/design_copy.py $(GRADE_SRC)
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_SOURCES),$(ECO_PATCHES) $(GRADE_PATCHES))
 
 # routed database, merged layout and views of the grade
 grade: grade-gds
@@ -98,7 +92,7 @@ handoff:
 	$(MAKE) --no-print-directory ir-list $(GRADE_LEVEL) IR_RUN=build/signoff/$(GRADE_CONFIG)
 	$(MAKE) --no-print-directory handoff-folder $(GRADE_LEVEL) HANDOFF=$(HANDOFF_ROOT)/1ghz \
 	  HANDOFF_RUN=build/signoff/$(GRADE_CONFIG) HANDOFF_RELEASE=1.2 HANDOFF_HOTSPOTS=$(GRADE_HOTSPOTS)
-	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --run build/signoff/$(GRADE_CONFIG) \
-	  --release 1.2 --out $(HANDOFF_ROOT)/MANIFEST.tsv $(HANDOFF_GRADES)
+	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --release 1.2 --out $(HANDOFF_ROOT)/MANIFEST.tsv \
+	  $(HANDOFF_GRADES)
 
 endif

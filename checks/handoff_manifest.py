@@ -49,6 +49,13 @@ def read_run(folder):
     return path, report, stamp.strftime("%Y-%m-%dT%H:%M:%SZ"), digest(path)
 
 
+def commit_state():
+    commit = git("rev-parse", "HEAD").strip()
+    changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+    tree = f"dirty, {len(changed)} changed or untracked paths" if changed else "clean"
+    return commit, tree
+
+
 def clock_period(report, path):
     period = report.get("figures", {}).get("period_clk_ns")
     if not isinstance(period, (int, float)) or period <= 0:
@@ -73,8 +80,7 @@ def write_index(args):
         os.remove(args.out)
     rows = []
     try:
-        commit = git("rev-parse", "HEAD").strip()
-        changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+        commit, tree = commit_state()
         for folder in args.files:
             manifest = os.path.join(args.folder, folder, "MANIFEST.tsv")
             if not os.path.isfile(manifest):
@@ -96,7 +102,6 @@ def write_index(args):
     except (CheckError, OSError) as error:
         print(f"FAIL handoff: {error}")
         return 1
-    tree = f"dirty, {len(changed)} changed or untracked paths" if changed else "clean"
     with open(args.out + ".new", "w") as out:
         out.write(f"# release\t{args.release}\n")
         out.write(f"# commit\t{commit}\t{tree}\n")
@@ -112,7 +117,7 @@ def write_index(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="hand-off folder")
-    parser.add_argument("--run", required=True, help="output folder of the whole sign-off run")
+    parser.add_argument("--run", help="output folder of the whole sign-off run; not with --index")
     parser.add_argument("--signed", action="append", default=[], metavar="INPUT=FILE",
                         help="a file that must equal an input of the sign-off run; may be repeated")
     parser.add_argument("--release", required=True, help="release that the folder hands over")
@@ -122,7 +127,11 @@ def main():
     parser.add_argument("files", nargs="+", help="files of the folder, relative to it; with --index, grade folders")
     args = parser.parse_args()
     if args.index:
+        if args.run or args.signed:
+            parser.error("--index takes no --run or --signed: each grade folder's manifest names its own")
         return write_index(args)
+    if not args.run:
+        parser.error("--run is required for a grade folder")
 
     # a failed collection leaves no manifest behind
     if os.path.exists(args.out):
@@ -158,13 +167,11 @@ def main():
             raise CheckError(f"{args.folder} holds files that are not part of the hand-off: {', '.join(stale[:5])}; "
                              "remove the folder and collect it again")
 
-        commit = git("rev-parse", "HEAD").strip()
-        changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
+        commit, tree = commit_state()
     except (CheckError, OSError) as error:
         print(f"FAIL handoff: {error}")
         return 1
 
-    tree = f"dirty, {len(changed)} changed or untracked paths" if changed else "clean"
     with open(args.out + ".new", "w") as out:
         out.write(f"# release\t{args.release}\n")
         out.write(f"# commit\t{commit}\t{tree}\n")
