@@ -392,6 +392,21 @@ grade's ``clk`` pin 140.4 ps later than the neighbour's clock pin at SS, and
 196.6 ps and 227.8 ps later at TT and FF for a neighbour that reaches 350 ps
 at those corners.
 
+Low-power part
+--------------
+
+The low-power part is the release 1.1 function at 900 MHz with less power,
+for shader cores whose budget is set by power. It takes the same slot: its
+outline, pins, power grid and bump map are those of release 1.1, and the LEF
+abstract that it builds must equal the committed ``views/wfu.lef``. Its
+constraints, port budgets, reset and clock limits and register map are
+release 1.1's, so a chip can take either part without change to its own
+timing budgets. Only the ``clk`` insertion differs, since the part has its
+own tree, and its Liberty and SDC views are committed in
+``views/lowpower/``. Its targets are 15% less standard-cell power than
+release 1.1 in the virus and the typical run, 40% less standard-cell leakage,
+and setup slack of at least +10 ps at SS.
+
 Estimates
 ---------
 

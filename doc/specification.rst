@@ -963,3 +963,81 @@ The sign-off takes the register files at their placeholder Liberty power plus
 the figures for 900 MHz in the power table above. The grade's power must stay
 above those figures scaled to 1.0 GHz, 1.11 mW for each 32x46 and 2.0 mW for
 each 128x64 register file, so that the IR analysis does not undercount them.
+
+Low-power part
+--------------
+
+The low-power part is the release 1.1 function at 900 MHz with less power, for
+shader cores whose budget is set by power rather than speed. It is rebuilt
+from synthesis to GDS and fits the same slot in the chip. Release 1.1 and the
+1.0 GHz grade stay as released. The part's targets are set here before its
+first layout, against release 1.1's figures measured on its final database by
+the sign-off's power analysis (run r17).
+
+Standard-cell power is the sign-off's ``power_mw`` less its
+``macro_power_mw``. The register files' power is a placeholder (see Power and
+IR drop above), so it counts toward no target and must stay at release 1.1's
+figure. Their placeholder leakage (0.129 mW a macro, 1.031 mW in all) is part
+of ``leakage_power_mw``, which for release 1.1 is 1.110 mW, of which only
+0.079 mW is in the standard cells. The leakage target is therefore set on the
+standard cells, and the sign-off's goal on ``leakage_power_mw`` adds the
+register files' unchanged 1.031 mW to it.
+
+.. list-table:: Targets of the low-power part
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Low-power part
+     - Release 1.1 (900 MHz)
+   * - function
+     - release 1.1 exactly, cycle for cycle at the ports: register map,
+       selector lag, latencies, merge and issue rates
+     - release 1.1
+   * - ``clk`` at SS, 0.63 V, 100 C
+     - 1.111 ns, setup slack at least +10 ps in both modes by the sign-off's
+       extraction; hold met at every corner
+     - 1.111 ns, +32.0 ps
+   * - uncertainties, derates and port budgets
+     - those of release 1.1
+     - 33 ps setup and 8 ps hold, 5% derates
+   * - standard-cell power of the virus run (window of release 1.1's
+       sign-off)
+     - at least 15% below release 1.1's, at most 8.866 mW
+     - 10.431 mW
+   * - standard-cell power of the typical run (``+test=random +seed=1``,
+       whole run)
+     - at least 15% below release 1.1's, measured the same way
+     - see run r17
+   * - standard-cell leakage of the virus run
+     - at least 40% below release 1.1's, at most 0.047 mW
+     - 0.079 mW
+   * - register-file power (``macro_power_mw``)
+     - release 1.1's figure, 51.08 mW
+     - 51.08 mW
+   * - outline, pins and bump map
+     - those of release 1.1: the part's abstract equals the committed one,
+       die area at most 16,600 um2, macros in their release places
+     - 156.6 x 105.84 um
+   * - ``clk`` insertion and skew, over every register and register-file
+       clock pin, at SS, TT and FF
+     - at most 350 ps and 80 ps
+     - the same
+   * - SLVT share of cells; cells
+     - at most 25%; about 50,000
+     - the same
+   * - scan
+     - 16 chains, and every clock gate's test enable reaches every gated
+       flop in shift
+     - the same
+   * - static IR drop at 1.25 times the virus power
+     - at most 3% a rail, with a hot-spot record
+     - the same
+
+Power is spent on speed only where the timing needs it. The part's changes
+are clock enables on registers that mostly reload their own value, cells with
+slack moved to the RVT flavour after routing, and the flow's own choices. An
+RTL change is made for power alone. Each added enable carries an assertion
+that a load which it skips would have written the value already held, and the
+testbench's runs check those assertions.
+
