@@ -214,3 +214,13 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 50,397
      - 7,190
+   * - `r17 <r17_power_study.rst>`_
+     - da437a3
+     - power study of release 1.1's final database, virus and typical runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,0 +1,53 @@
+# Power of a typical workload: the bench's run "+test=random +seed=1" over its whole length.
+# The specification's limits name the virus run as the workload of every sign-off, so this
+# configuration, which serves only `signoff run ... --only power` with an --out of its own,
+# includes no limits file. It measures a routed database of the release 1.1 function by the
+# same method as its sign-off: `-D build=build/wfu_eco1` for release 1.1, the default for the
+# low-power part.
+kind = "block"
+kit = "asap7"
+design = "$build/src/design.json"
+patience = 3
+
+[vars]
+build = "build/wfu_lp"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.033]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# the register files' figures of the specification, as in the sign-off's limits
+[power]
+workload = "+test=random +seed=1"
+macro_mw.fakeregfile_32x46 = 1.0
+macro_mw.fakeregfile_128x64 = 1.8
