@@ -37,7 +37,7 @@ FLOORPLAN_EXTRA := $(filter-out flow/floorplan.tcl,$(FLOORPLAN_SCRIPT)) $(PIN_AB
 
 export PLATFORM_DIR THREADS
 
-.PHONY: all synth floorplan place cts route eco final gds picture floorplan-picture check clean FORCE
+.PHONY: all synth floorplan place cts route recover eco final gds picture floorplan-picture check clean FORCE
 all: gds
 
 synth: $(BUILD)/synth.v
@@ -45,6 +45,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+recover: $(BUILD)/recover.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -76,7 +77,25 @@ $(BUILD)/keys/cts: $(BUILD)/place.odb FORCE
 $(BUILD)/keys/route: $(BUILD)/cts.odb FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/route.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
 
-$(BUILD)/keys/eco: $(BUILD)/route.odb FORCE
+# threshold-voltage recovery
+# Cells with slack move to rvt after routing, where setup at SS keeps RECOVER_SETUP_MARGIN and
+# hold at FF RECOVER_HOLD_MARGIN (ps). The eco stage then starts from the recovered database.
+VT_RECOVERY ?=
+RECOVER_SETUP_MARGIN ?= 20
+RECOVER_HOLD_MARGIN ?= 0
+ECO_INPUT := $(if $(filter 1,$(VT_RECOVERY)),recover,route)
+
+$(BUILD)/keys/recover: $(BUILD)/route.odb FORCE
+	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/recover.tcl,THREADS=$(BACKEND_THREADS) RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) RECOVER_HOLD_MARGIN=$(RECOVER_HOLD_MARGIN) $(TOOL_SETTINGS))
+
+$(BUILD)/recover.odb $(BUILD)/recover.def &: $(BUILD)/keys/recover
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	ROUTE_DB=$(BUILD)/route.odb SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
+	RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN) RECOVER_HOLD_MARGIN=$(RECOVER_HOLD_MARGIN) \
+	STAGE_DB=$(BUILD)/recover.odb STAGE_DEF=$(BUILD)/recover.def STAGE_REPORTS=$(BUILD)/reports \
+	$(LAYOUT) flow/recover.tcl > $(BUILD)/logs/recover.log 2>&1 || { tail -20 $(BUILD)/logs/recover.log; exit 1; }
+
+$(BUILD)/keys/eco: $(BUILD)/$(ECO_INPUT).odb FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/eco.tcl,THREADS=$(BACKEND_THREADS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(TOOL_SETTINGS))
 
 $(BUILD)/keys/final: $(BUILD)/eco.odb FORCE
@@ -126,7 +145,7 @@ ECO_HOLD_MARGIN ?= 0
 
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(BUILD)/keys/eco
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	ROUTE_DB=$(BUILD)/route.odb ROUTE_DEF=$(BUILD)/route.def SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
+	ROUTE_DB=$(BUILD)/$(ECO_INPUT).odb ROUTE_DEF=$(BUILD)/$(ECO_INPUT).def SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	STAGE_DB=$(BUILD)/eco.odb STAGE_DEF=$(BUILD)/eco.def STAGE_REPORTS=$(BUILD)/reports \
 	$(LAYOUT) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -20 $(BUILD)/logs/eco.log; exit 1; }
@@ -142,9 +161,12 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(
 
 # merged layout
 # The register files have no layout of their own and stay empty cells in the GDS.
+# A design recovered to rvt takes the rvt cells' views as well.
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_128x64.lef)
-CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+  asap7sc7p5t_28_SL_1x_220121a.lef $(if $(filter 1,$(VT_RECOVERY)),asap7sc7p5t_28_R_1x_220121a.lef) \
+  fakeregfile_32x46.lef fakeregfile_128x64.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds \
+  $(if $(filter 1,$(VT_RECOVERY)),asap7sc7p5t_28_R_220121a.gds))
 $(BUILD)/keys/gds: $(BUILD)/final.def FORCE
 	@$(call content_key,$@,$< flow/merge_gds.py,$(notdir $(CELL_LEFS) $(CELL_GDS)) $(STREAM_VERSION))
 
@@ -415,6 +437,7 @@ include eco.mk
 
 # 1.0 GHz grade of release 1.2
 include grade.mk
+
 
 # hand-off folder and committed views
 include handoff.mk

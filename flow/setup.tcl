@@ -29,6 +29,33 @@ if {[[ord::get_db] getTech] eq "NULL"} {
   read_lef $platform/lef/fakeregfile_128x64.lef
 }
 
+# rvt views
+# A design whose slack was traded for leakage holds rvt cells, which every later stage must
+# time. Their Liberty is read only then, so that a design without them is timed as before.
+proc read_rvt_views {} {
+  global platform lib_dir
+  if {[info exists ::rvt_views_read]} return
+  set ::rvt_views_read 1
+  if {[[ord::get_db] findMaster INVx1_ASAP7_75t_R] eq "NULL"} {
+    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  }
+  foreach {corner tag} {ss SS tt TT ff FF} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_RVT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_RVT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_RVT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+  }
+}
+
+if {[ord::get_db_block] ne "NULL"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+      read_rvt_views
+      break
+    }
+  }
+}
+
 # cells for repair
 # Flops stay lvt scan flops, clock gates come from the RTL only, and rvt is the port driver.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_R DFF* SDFL* SDF*_SL ICG* DHL* DLL* TIE*_SL}

@@ -59,7 +59,11 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     if os.path.exists(args.out):
         os.remove(args.out)
-    command = shlex.split(args.writer) + [args.out] + liberty_files(args.platform, args.vt.split(","), "TT")
+    # A netlist recovered to rvt takes the rvt models as well.
+    threshold_voltages = args.vt.split(",")
+    if "RVT" not in threshold_voltages and any(name.endswith("_ASAP7_75t_R") for name in used_masters(args.netlist)):
+        threshold_voltages.append("RVT")
+    command = shlex.split(args.writer) + [args.out] + liberty_files(args.platform, threshold_voltages, "TT")
     try:
         run = subprocess.run(command, capture_output=True, text=True)
     except OSError as error:
