@@ -438,6 +438,8 @@ include eco.mk
 # 1.0 GHz grade of release 1.2
 include grade.mk
 
+# low-power part of release 1.3
+include lp.mk
 
 # hand-off folder and committed views
 include handoff.mk
