@@ -72,7 +72,7 @@ $(HANDOFF)/reports/handoff_check.log: $(HANDOFF)/design/$(DESIGN).lef $(HANDOFF)
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(HANDOFF_LOGS)/handoff_$$(basename $$sdc .sdc)_$$corner.log; \
 	    HANDOFF_NETLIST=$(HANDOFF)/design/$(DESIGN).v HANDOFF_TOP=$(DESIGN) HANDOFF_SDC=$$sdc HANDOFF_CORNER=$$corner \
-	    HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" $(LAYOUT) checks/handoff_sdc.tcl > $$log 2>&1 \
+	    HANDOFF_CLOCKS="$(HANDOFF_CLOCKS)" HANDOFF_VTS="$(CELL_VTS)" $(LAYOUT) checks/handoff_sdc.tcl > $$log 2>&1 \
 	      || { cat $(HANDOFF_LOGS)/handoff_check.log; grep '^FAIL' $$log || tail -20 $$log; exit 1; }; \
 	    grep '^PASS' $$log >> $(HANDOFF_LOGS)/handoff_check.log; \
 	  done; \

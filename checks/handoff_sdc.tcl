@@ -3,14 +3,16 @@ set tag [string toupper $::env(HANDOFF_CORNER)]
 set sdc $::env(HANDOFF_SDC)
 
 # kit libraries of one corner, the port driver's rvt buffer among them
-foreach vt {LVT SLVT} {
+foreach vt $::env(HANDOFF_VTS) {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+if {"RVT" ni $::env(HANDOFF_VTS)} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+}
 read_liberty $lib_dir/fakeregfile_32x46.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 

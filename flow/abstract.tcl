@@ -11,6 +11,12 @@ set channel [open $::env(ABSTRACT_LEF)]
 set text [read $channel]
 close $channel
 regsub {^#[^\n]*generated-by:[^\n]*\n} $text {} text
+
+# rvt implant
+# Each flavour's implant blocks the whole block, so the rvt implant adds nothing that the lvt
+# implant does not already say. It is left out, so that a part recovered to rvt keeps the
+# abstract of its slot.
+regsub -all {    LAYER RVT[NP] ;\n(     RECT [^\n]*\n)+} $text {} text
 set channel [open $::env(ABSTRACT_LEF) w]
 puts -nonewline $channel "# Written by make views from the routed database (flow/abstract.tcl); do not edit.\n$text"
 close $channel

@@ -100,7 +100,10 @@ puts "recover: [dict size $clock_cells] cells drive clock pins and are kept"
 # candidates
 # Physical cells, tie cells, the port buffers and the clock cells keep their masters. A cell
 # is a candidate where the rvt twin has a timing view.
+# The kit's rvt FF view of XNOR2x1, XNOR2x2 and XOR2x2 is of a later issue and lacks the
+# non-unate arc that the other corners give, so those cells keep their flavour.
 proc twin {master flavour} {
+  if {$flavour eq "R" && [regexp {^(XNOR2x1|XNOR2x2|XOR2x2)_} $master]} { return "" }
   regsub {_(L|SL)$} $master _$flavour twin
   set found [[ord::get_db] findMaster $twin]
   if {$found eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} { return "" }

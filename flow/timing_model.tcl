@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 # libraries of this corner alone
 # Each corner's model is written in a session of its own, so that no latency or delay of
 # another corner can enter it.
-foreach vt {LVT SLVT} {
+foreach vt $::env(MODEL_VTS) {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
