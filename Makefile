@@ -161,7 +161,9 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef &: $(
 
 # merged layout
 # The register files have no layout of their own and stay empty cells in the GDS.
-# A design recovered to rvt takes the rvt cells' views as well.
+# A design recovered to rvt takes the rvt cells' views as well, in every later step.
+CELL_VTS := LVT SLVT $(if $(filter 1,$(VT_RECOVERY)),RVT)
+VT_KEY := $(if $(filter 1,$(VT_RECOVERY)),VT_RECOVERY=1)
 CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef $(if $(filter 1,$(VT_RECOVERY)),asap7sc7p5t_28_R_1x_220121a.lef) \
   fakeregfile_32x46.lef fakeregfile_128x64.lef)
@@ -179,10 +181,10 @@ $(BUILD)/final.gds: $(BUILD)/keys/gds
 PICTURE_WIDTH := 600
 
 $(BUILD)/keys/picture: $(BUILD)/final.def FORCE
-	@$(call content_key,$@,$< flow/picture.tcl,PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE_VERSION))
+	@$(call content_key,$@,$< flow/picture.tcl,PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE_VERSION) $(VT_KEY))
 
 runs/layout.png: $(BUILD)/keys/picture
-	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_VTS="$(CELL_VTS)" $(PICTURE) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 
 # floorplan picture of the README
@@ -208,7 +210,7 @@ views: $(VIEW_FILES)
 
 $(BUILD)/keys/views: $(BUILD)/final.odb FORCE
 	@$(call content_key,$@,$< $(BUILD)/final.spef $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl \
-	  flow/abstract.tcl flow/mode_sdc.tcl flow/timing_model.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
+	  flow/abstract.tcl flow/mode_sdc.tcl flow/timing_model.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS) $(VT_KEY))
 
 $(MODEL_SDC): $(BUILD)/keys/views
 	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $@
@@ -228,7 +230,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/keys/views
 $(VIEWS)/$(DESIGN)_%.lib: $(MODEL_SDC)
 	mkdir -p $(VIEWS)
 	FINAL_DB=$(BUILD)/final.odb FINAL_SPEF=$(BUILD)/final.spef MODEL_SDC=$(MODEL_SDC) MODEL_CORNER=$* \
-	MODEL_LIB=$@ THREADS=$(BACKEND_THREADS) \
+	MODEL_LIB=$@ MODEL_VTS="$(CELL_VTS)" THREADS=$(BACKEND_THREADS) \
 	$(LAYOUT) flow/timing_model.tcl > $(BUILD)/logs/view_$*_lib.log 2>&1 || { tail -20 $(BUILD)/logs/view_$*_lib.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds: $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
@@ -273,9 +275,9 @@ equiv: $(BUILD)/place.odb
 	SETS=$(SETS) $(EQUIVALENCE) $(EQUIV_NETLIST) $(BUILD)/synth_stages $(BUILD)/equiv
 
 # sign-off runs of ci
-# Release 1.0, the ECO of release 1.1 and the 1.0 GHz grade are judged side by side, each in a
-# run of its own.
-CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz
+# Release 1.0, the ECO of release 1.1, the 1.0 GHz grade and the low-power part are judged side
+# by side, each in a run of its own.
+CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz $(DESIGN)_lp
 
 define ci_runs
 mkdir -p build
@@ -292,11 +294,11 @@ done; \
 [ $$failed -eq 0 ]
 endef
 
-sources: eco-sources grade-sources
+sources: eco-sources grade-sources lp-sources
 	@$(call ci_runs,lock$(comma)design$(comma)bench,ci)
 
 # coverage joins the mutants from rtl freeze on
-mutants: eco-sources grade-sources
+mutants: eco-sources grade-sources lp-sources
 	@$(call ci_runs,coverage$(comma)mutants,mutants)
 
 early: $(BUILD)/place.def
@@ -392,7 +394,7 @@ floorplan-routed: $(BUILD)/final.def
 
 # whole sign-off and the own checks on the routed design of each release
 # Release 1.0 is the design that the flow builds, release 1.1 the ECO on its database, and the
-# 1.0 GHz grade the release 1.1 function built again from its patched copy.
+# 1.0 GHz grade and the low-power part the release 1.1 function built again from patched copies.
 # Every step runs even after one fails, so that one run lists all the misses. The sign-off
 # step passes on its command's exit code alone.
 SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check liberty-latency ir-list paths floorplan-routed
@@ -400,13 +402,14 @@ SIGNOFF_CONFIG ?= $(DESIGN)
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 .PHONY: signoff signoff-run
-signoff: gds views eco-synth eco-gds eco-views grade-views
+signoff: gds views eco-synth eco-gds eco-views grade-views lp-views
 	@failed=0; results=; \
-	for config in $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG); do \
+	for config in $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG); do \
 	  case $$config in \
 	    $(DESIGN)) build=$(BUILD); level="BUILD=$(BUILD)";; \
 	    $(DESIGN)_eco1) build=$(ECO_BUILD); level="$(ECO_LEVEL)";; \
-	    *) build=$(GRADE_BUILD); level="$(GRADE_LEVEL)";; \
+	    $(GRADE_CONFIG)) build=$(GRADE_BUILD); level="$(GRADE_LEVEL)";; \
+	    *) build=$(LP_BUILD); level="$(LP_LEVEL)";; \
 	  esac; \
 	  for step in signoff-run $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step $$level SIGNOFF_CONFIG=$$config CHECK_DESIGN=$$build/final.odb \
@@ -415,11 +418,11 @@ signoff: gds views eco-synth eco-gds eco-views grade-views
 	    results="$$results$$config $$step $$result"$$'\n'; \
 	  done; \
 	done; \
-	for item in $(ECO_CHECKS:%=$(DESIGN)_eco1/%) $(GRADE_CHECKS:%=$(GRADE_CONFIG)/%); do \
+	for item in $(ECO_CHECKS:%=$(DESIGN)_eco1/%) $(GRADE_CHECKS:%=$(GRADE_CONFIG)/%) $(LP_CHECKS:%=$(LP_CONFIG)/%); do \
 	  if $(MAKE) --no-print-directory $${item#*/}; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
 	  results="$${results}$${item%%/*} $${item#*/} $$result"$$'\n'; \
 	done; \
-	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD); do \
+	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD); do \
 	  grep '^SIGNOFF ' $$build/logs/signoff.log || echo "no sign-off verdict in $$build/logs/signoff.log"; \
 	done; \
 	printf '%s' "$$results"; \

@@ -24,7 +24,7 @@ endif
 endif
 
 # checks of the part alone, which make signoff runs after the sign-offs
-LP_CHECKS := lp-equiv
+LP_CHECKS := lp-equiv lp-power
 
 ifneq ($(BUILD),$(LP_BUILD))
 .PHONY: lp-sources lp lp-gds lp-views lp-equiv lp-views-commit
@@ -59,5 +59,38 @@ lp-views-commit: $(LP_COMMITTED_VIEWS)
 $(LP_COMMITTED_VIEWS): views/lowpower/%: $(LP_BUILD)/views/% FORCE
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
+
+# power targets against release 1.1
+# The typical run measures both databases with the same configuration, each with its own
+# --out; the virus figures are those of the two sign-off runs.
+LP_TYPICAL := $(addprefix build/signoff-typical-,$(DESIGN)_eco1 $(LP_CONFIG))
+LP_SAVING_PCT := 15
+LP_LEAKAGE_SAVING_PCT := 40
+
+.PHONY: lp-typical lp-power
+lp-typical: lp-gds
+	mkdir -p build
+	signoff run signoff/$(DESIGN)_power_typical.toml -j $(THREADS) -D build=$(ECO_BUILD) --only power \
+	  --out build/signoff-typical-$(DESIGN)_eco1 > build/signoff-typical-$(DESIGN)_eco1.log 2>&1 & \
+	signoff run signoff/$(DESIGN)_power_typical.toml -j $(THREADS) -D build=$(LP_BUILD) --only power \
+	  --out build/signoff-typical-$(LP_CONFIG) > build/signoff-typical-$(LP_CONFIG).log 2>&1 & \
+	wait
+	for run in $(LP_TYPICAL); do \
+	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF) |^figures' $$run.log || tail -20 $$run.log; \
+	  python3 checks/signoff_result.py $$run/report.json PARTIAL || exit 1; \
+	done
+
+lp-power: lp-typical
+	python3 checks/power_targets.py --reference build/signoff/$(DESIGN)_eco1 --part build/signoff/$(LP_CONFIG) \
+	  --reference-typical build/signoff-typical-$(DESIGN)_eco1 --part-typical build/signoff-typical-$(LP_CONFIG) \
+	  --saving $(LP_SAVING_PCT) --leakage-saving $(LP_LEAKAGE_SAVING_PCT)
+
+# floorplan picture of the part's routed design, drawn like the README's
+.PHONY: lp-picture
+lp-picture: runs/r18_lp_floorplan.png
+
+runs/r18_lp_floorplan.png: $(LP_BUILD)/final.def flow/floorplan_picture.py
+	python3 flow/floorplan_picture.py --def $(LP_BUILD)/final.def \
+	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --out $@
 
 endif
