@@ -105,7 +105,7 @@ eco-equiv: $(ECO_BUILD)/final.odb $(ECO_SRC)/design.json
 # committed views of release 1.1
 # The LEF is committed once, since the ECO leaves the abstract as it was in release 1.0, which
 # the ECO's sign-off shows by comparing the LEF just built with the committed one. The hand-off
-# of release 1.2, which holds release 1.1 as its 900 MHz part, is in grade.mk.
+# of release 1.3, whose 900 MHz part is the low-power part, is in lp.mk.
 .PHONY: eco-views-commit
 ECO_COMMITTED_VIEWS := $(addprefix views/release-1.1/$(DESIGN),_func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
 

@@ -68,31 +68,14 @@ $(GRADE_COMMITTED_VIEWS): views/grade-$(GRADE)/%: $(GRADE_BUILD)/views/% FORCE
 	mkdir -p $(@D)
 	cmp -s $< $@ || cp $< $@
 
+# IR hot spot record of the grade
+GRADE_HOTSPOTS := runs/r15_1ghz_ir_hot_spots.rst
+
 # floorplan picture of the grade's routed design, drawn like the README's
 .PHONY: grade-picture
 grade-picture: runs/r15_1ghz_floorplan.png
 
 runs/r15_1ghz_floorplan.png: $(GRADE_BUILD)/final.def flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(GRADE_BUILD)/final.def --lef "$(CELL_LEFS)" --width $(FLOORPLAN_WIDTH) --out $@
-
-# hand-off of release 1.2: release 1.1 as the 900 MHz part and the 1.0 GHz grade, each in a
-# folder of its own with its manifest, and the release's manifest over both
-# The IR lists are taken again from the sign-off run that is handed over, which may be a
-# release run made after make signoff.
-HANDOFF_ROOT := build/handoff
-HANDOFF_GRADES := 900mhz 1ghz
-GRADE_HOTSPOTS := runs/r15_1ghz_ir_hot_spots.rst
-
-.PHONY: handoff
-handoff:
-	rm -rf $(HANDOFF_ROOT)
-	$(MAKE) --no-print-directory ir-list $(ECO_LEVEL) IR_RUN=build/signoff/$(DESIGN)_eco1
-	$(MAKE) --no-print-directory handoff-folder $(ECO_LEVEL) HANDOFF=$(HANDOFF_ROOT)/900mhz \
-	  HANDOFF_RUN=build/signoff/$(DESIGN)_eco1 HANDOFF_RELEASE=1.2
-	$(MAKE) --no-print-directory ir-list $(GRADE_LEVEL) IR_RUN=build/signoff/$(GRADE_CONFIG)
-	$(MAKE) --no-print-directory handoff-folder $(GRADE_LEVEL) HANDOFF=$(HANDOFF_ROOT)/1ghz \
-	  HANDOFF_RUN=build/signoff/$(GRADE_CONFIG) HANDOFF_RELEASE=1.2 HANDOFF_HOTSPOTS=$(GRADE_HOTSPOTS)
-	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --release 1.2 --out $(HANDOFF_ROOT)/MANIFEST.tsv \
-	  $(HANDOFF_GRADES)
 
 endif
