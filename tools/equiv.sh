@@ -24,7 +24,16 @@ for vt in LVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_$group")
   done
 done
-libs+=("$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" "$lib_dir/fakeregfile_32x46.lib" "$lib_dir/fakeregfile_128x64.lib")
+libs+=("$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz")
+
+# a netlist whose slack was traded for leakage after routing also holds rvt logic and flops
+if grep -qE '^\s*[A-Za-z0-9_]+_ASAP7_75t_R\s' "$netlist"; then
+  for group in SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz \
+               SEQ_RVT_SS_nldm_220123.lib; do
+    libs+=("$lib_dir/asap7sc7p5t_$group")
+  done
+fi
+libs+=("$lib_dir/fakeregfile_32x46.lib" "$lib_dir/fakeregfile_128x64.lib")
 
 # reference from the rtl
 gatesyn ref --top "$top" -G SETS="$SETS" ${libs[@]/#/--lib } --remove-port "$EQUIV_REMOVED_PORTS" \

@@ -1,0 +1,14 @@
+# release 1.1's RTL against the low-power part's, module by module
+# Modules whose text the part leaves alone must prove equal in both directions. The changed
+# modules are compared for the record: ports, registers and the first differences.
+EQUIV_RTL_UNITS ?= wfu_lookup:SETS=$(SETS) wfu_commit:SETS=$(SETS) wfu_issue:SETS=$(SETS) wfu_regs:SETS=$(SETS) \
+  wfu_bist wfu_ahb_bridge wfu_dir_ram wfu_lane_ram wfu_sync wfu_sync:WIDTH=2 wfu_reset_sync wfu_clock_gate
+EQUIV_RTL_CHANGED ?= wfu_selector:SETS=$(SETS) wfu_pool_array:SETS=$(SETS) wfu_intake:SETS=$(SETS)
+EQUIV_RTL_WALL_S ?= 600
+EQUIV_RTL_CHANGED_WALL_S ?= 300
+
+.PHONY: lp-rtl-equiv
+lp-rtl-equiv: eco-sources lp-sources
+	EQUIV_RTL_UNITS="$(EQUIV_RTL_UNITS)" EQUIV_RTL_CHANGED="$(EQUIV_RTL_CHANGED)" EQUIV_RTL_WALL_S=$(EQUIV_RTL_WALL_S) \
+	  EQUIV_RTL_CHANGED_WALL_S=$(EQUIV_RTL_CHANGED_WALL_S) \
+	  tools/equiv_rtl.sh $(ECO_SRC)/design.json $(LP_SRC)/design.json $(LP_BUILD)/rtl_equiv
