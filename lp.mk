@@ -24,7 +24,7 @@ endif
 endif
 
 # checks of the part alone, which make signoff runs after the sign-offs
-LP_CHECKS := lp-equiv lp-power
+LP_CHECKS := lp-equiv lp-rtl-equiv lp-power
 
 ifneq ($(BUILD),$(LP_BUILD))
 .PHONY: lp-sources lp lp-gds lp-views lp-equiv lp-views-commit
@@ -50,6 +50,9 @@ lp-views: lp-gds
 lp-equiv: EQUIV_DESIGN = $(LP_SRC)/design.json
 lp-equiv: lp-gds
 	SETS=$(SETS) $(EQUIVALENCE) $(LP_BUILD)/final.v $(LP_BUILD)/synth_stages $(LP_BUILD)/equiv
+
+# release 1.1's RTL against the part's, unit by unit
+include tools/equiv_rtl.mk
 
 # committed views of the part; its LEF must equal release 1.0's, which the sign-off compares
 LP_COMMITTED_VIEWS := $(addprefix views/lowpower/$(DESIGN),_func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
