@@ -9,6 +9,10 @@ Every fix is in the specification. E1 to E6 come from the review of the
 urgent-hold ECO plan of release 1.1, before the first ECO run, and their fixes
 are in that plan and its layout script. G1 to G3 come from the review of the
 1.0 GHz grade's plan, after its timing study and before its layout of run r15.
+L1 and L2 come from the review of the low-power part's plan, RTL patch and
+threshold-voltage stage, after its first layout and before its sign-off run
+r18; that review found no skipped load that mattered, and each enable term
+that it removed in a copy of the RTL failed the bench.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +223,24 @@ are in that plan and its layout script. G1 to G3 come from the review of the
      - low
      - The table is the grade build's, which run r15 reproduced.
      - run r15 logs
+   * - L1
+     - The threshold-voltage stage kept XNOR2x1, XNOR2x2 and XOR2x2 in their
+       flavour on the grounds that their RVT FF view lacks an arc. The FF view
+       has an extra non-unate arc that SS and TT lack, and seven cells differ
+       (HAxp5, XNOR2x1, XNOR2x2, XNOR2xp5, XOR2x1, XOR2x2, XOR2xp5), so a
+       later netlist with XOR2x1 in RVT would stop the constraints' reading.
+     - low
+     - The stage keeps all seven in their flavour, with the right reason.
+     - run r18 (``recover.log``, no timer warning; views written)
+   * - L2
+     - The plan said setup at SS stays at +20 ps through the threshold-voltage
+       stage, but the stage lowered its margin to 1 ps under any routed slack
+       below that, so a routed design at +10.5 ps could be recovered to
+       +9.5 ps and pass the ECO stage unchanged.
+     - medium
+     - The stage never lowers setup at SS below +10 ps, the part's target, and
+       the plan states the rule.
+     - run r18 (``recover.log`` margins, sign-off ``slack``)
 
 Four rules were added without a failing case. Each reset has a minimum width
 (eight ``clk`` and four ``hclk`` cycles), so the bridge always sees a core

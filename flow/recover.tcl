@@ -55,8 +55,10 @@ report_power -corner tt > $reports/recover_power_before.txt
 set limits_before [limit_counts]
 
 # A design that starts below a margin may lose 1 ps of what it has, since a swap that only
-# loads a critical net a little differently would otherwise be undone.
-set setup_margin [expr {min($setup_margin, [worst_slack -max -corner ss] - 1.0)}]
+# loads a critical net a little differently would otherwise be undone, but never below +10 ps
+# at SS, the part's setup target.
+set routed_setup [worst_slack -max -corner ss]
+set setup_margin [expr {max(min($setup_margin, $routed_setup - 1.0), min($routed_setup, 10.0))}]
 set hold_margin [expr {min($hold_margin, [worst_slack -min -corner ff] - 1.0)}]
 puts [format "recover: margins setup at ss %.1f, hold at ff %.1f" $setup_margin $hold_margin]
 
@@ -100,10 +102,12 @@ puts "recover: [dict size $clock_cells] cells drive clock pins and are kept"
 # candidates
 # Physical cells, tie cells, the port buffers and the clock cells keep their masters. A cell
 # is a candidate where the rvt twin has a timing view.
-# The kit's rvt FF view of XNOR2x1, XNOR2x2 and XOR2x2 is of a later issue and lacks the
-# non-unate arc that the other corners give, so those cells keep their flavour.
+# The kit's rvt FF view of the XOR, XNOR and half-adder cells is of a later issue, with a
+# non-unate arc beside the conditional ones that the SS and TT views lack. The timer drops that
+# arc with a warning, which stops the reading of the constraints in later steps, so those cells
+# keep their flavour.
 proc twin {master flavour} {
-  if {$flavour eq "R" && [regexp {^(XNOR2x1|XNOR2x2|XOR2x2)_} $master]} { return "" }
+  if {$flavour eq "R" && [regexp {^(HAxp5|XNOR2x1|XNOR2x2|XNOR2xp5|XOR2x1|XOR2x2|XOR2xp5)_} $master]} { return "" }
   regsub {_(L|SL)$} $master _$flavour twin
   set found [[ord::get_db] findMaster $twin]
   if {$found eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} { return "" }
