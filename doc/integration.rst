@@ -407,6 +407,71 @@ own tree, and its Liberty and SDC views are committed in
 release 1.1 in the virus and the typical run, 40% less standard-cell leakage,
 and setup slack of at least +10 ps at SS.
 
+The Liberty views in ``views/lowpower/`` are timed from the part's final
+database in one session a corner, as for release 1.0. The part's ``clk`` tree
+is its own, so a chip that takes the part balances to its figures below
+(clock check on the final database of run r18):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Low-power part, ``clk`` insertion (ps)
+     - SS
+     - TT
+     - FF
+   * - minimum
+     - 206.2
+     - 149.9
+     - 118.7
+   * - mean
+     - 219.2
+     - 160.2
+     - 127.5
+   * - maximum
+     - 244.5
+     - 180.3
+     - 144.8
+   * - 350 ps less the mean
+     - 130.8
+     - 189.8
+     - 222.5
+
+Where a neighbour sits at the 350 ps cap, the chip's tree must reach the
+part's ``clk`` pin 130.8 ps later than the neighbour's clock pin at SS, and
+189.8 ps and 222.5 ps later at TT and FF for a neighbour that reaches 350 ps
+at those corners.
+
+For the chip's power budget, the sign-off's power analysis of run r18 gives
+the part's figures below, with the register files at the kit's placeholder
+power plus the requirements' figures, as for release 1.1. The standard cells'
+share is the budget that the part itself sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Low-power part, power (mW)
+     - Block
+     - Register files
+     - Standard cells
+   * - virus run, sign-off window
+     - 59.054
+     - 51.080
+     - 7.974
+   * - typical run (``random``, seed 1, whole run)
+     - 56.122
+     - 51.041
+     - 5.081
+   * - release 1.1, virus run
+     - 61.512
+     - 51.082
+     - 10.431
+   * - release 1.1, typical run
+     - 57.791
+     - 51.041
+     - 6.750
+
 Estimates
 ---------
 

@@ -224,3 +224,14 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - `r18 <r18_lp_part.rst>`_
+     - 9e024c8
+     - low-power part: layout with the threshold-voltage stage, SIGNOFF PASS
+       of ``signoff/wfu_lp.toml``, own checks
+     - +29
+     - 0
+     - +9
+     - 1
+     - 0
+     - 49,343
+     - 7,141

@@ -74,3 +74,28 @@ wfu_eco1,setup_slack_ns,0.032035
 wfu_eco1,synth_cells,43979
 wfu_eco1,timed_endpoints,35512
 wfu_eco1,wire_length_um,340483
+wfu_lp,bench_divergent_merge_rate,1
+wfu_lp,bench_fresh_pc_divergent_merge_rate,0.937
+wfu_lp,bench_fresh_pc_uniform_merge_rate,0.924
+wfu_lp,bench_issue_rate,1
+wfu_lp,bench_set_drain_cycles,4
+wfu_lp,bench_uniform_merge_rate,1
+wfu_lp,bench_virus_direct_issues,0
+wfu_lp,bench_virus_issue_rate,1
+wfu_lp,bench_virus_merge_rate,1
+wfu_lp,bench_virus_min_live_pools,126
+wfu_lp,bench_virus_window_end_ns,2704.2
+wfu_lp,bench_virus_window_start_ns,482.2
+wfu_lp,cell_area_um2,7141.3
+wfu_lp,core_area_um2,15459.5
+wfu_lp,die_area_um2,16574.5
+wfu_lp,excepted_endpoints,1784
+wfu_lp,exceptions,15
+wfu_lp,hold_slack_ns,0.009137
+wfu_lp,max_delays_ns,1.111
+wfu_lp,period_ns,1.111
+wfu_lp,power_mw,59.0545
+wfu_lp,setup_slack_ns,0.028721
+wfu_lp,synth_cells,44150
+wfu_lp,timed_endpoints,35688
+wfu_lp,wire_length_um,340993
