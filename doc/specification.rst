@@ -1007,8 +1007,9 @@ register files' unchanged 1.031 mW to it.
      - 10.431 mW
    * - standard-cell power of the typical run (``+test=random +seed=1``,
        whole run)
-     - at least 15% below release 1.1's, measured the same way
-     - see run r17
+     - at least 15% below release 1.1's, measured the same way, at most
+       5.738 mW
+     - 6.750 mW
    * - standard-cell leakage of the virus run
      - at least 40% below release 1.1's, at most 0.047 mW
      - 0.079 mW
