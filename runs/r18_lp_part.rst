@@ -32,9 +32,20 @@ or its checks:
    error: both intake entries in one array written under two gated clocks
    were read as a memory cell without a Liberty view. Each entry now has its
    own register.
-4. The layout recorded here. Its first whole sign-off passed 29 checks and
-   failed only ``record``, since ``runs/signoff.csv`` had no row for the part;
-   the second, with ``--record``, gave SIGNOFF PASS.
+4. The layout recorded here. Its view step stopped on the timer's warning
+   for an RVT XOR2x1, a fourth cell with the extra FF arc (review row L1),
+   and that failure was missed: ``build/wfu_lp/views`` kept the Liberty and
+   SDC views of attempt 2, which had been committed. The stage then kept all
+   seven such cells, and the same database came out byte for byte, since
+   the part's final netlist held none of them after the change. The first
+   whole sign-off passed 29 checks and failed only ``record``, since
+   ``runs/signoff.csv`` had no row for the part; the second, with
+   ``--record``, gave SIGNOFF PASS. Its ``rebuilt`` check compared the
+   stale views with the same stale committed views, so for the five Liberty
+   and SDC files it proved nothing. The fresh clone of run r19 built the
+   right views, its release run failed on those five files alone, and
+   commit 52992c5 committed them; ``make lp-views`` here then gave the same
+   bytes.
 
 Flow
 ----
@@ -84,7 +95,8 @@ passed, with frozen, antenna, levels, faults and record not applicable (the
 record check wrote 25 figures). The goals: setup slack +28.7 ps (at least
 +10), ``power_mw`` 59.054 (at most 59.947), ``macro_power_mw`` 51.080 (at
 least 51.08), ``leakage_power_mw`` 1.0695 (at most 1.078), die 16,575 um2.
-The rebuilt LEF equals ``views/wfu.lef``. Mutants 96.7% (29 of 30 caught, 2
+The rebuilt LEF equals ``views/wfu.lef``; the Liberty and SDC views were
+stale in this run (attempt 4 above). Mutants 96.7% (29 of 30 caught, 2
 proved equivalent), control mutants 100%, coverage 99.1% of lines and 98.2%
 of branches. The mutant that survived is
 ``u_selector.g_node[13].g_stage.below`` stuck at 1: a stage node of level 4
