@@ -235,3 +235,15 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 49,343
      - 7,141
+   * - `r19 <r19_release_1_3.rst>`_
+     - 5899364, 52992c5
+     - clean rebuild of releases 1.0 and 1.1, the grade and the low-power
+       part, SIGNOFF PASS for all four, the part's release run, hand-off of
+       release 1.3
+     - +29 (part)
+     - 0
+     - +9
+     - -
+     - 0
+     - 49,343
+     - 7,141
