@@ -16,24 +16,16 @@ rm -rf "$out"
 mkdir -p "$out/in"
 
 # slow-corner libraries, as synthesis reads them
-lib_dir=$(realpath "$PLATFORM_DIR/lib/NLDM")
+source tools/equiv_libs.sh
 libs=()
-for vt in LVT SLVT; do
-  for group in INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz \
-               OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
-    libs+=("$lib_dir/asap7sc7p5t_$group")
-  done
-done
-libs+=("$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz")
+kit_libraries "LVT SLVT" "INVBUF SIMPLE AO OA SEQ"
+kit_libraries RVT INVBUF
 
 # a netlist whose slack was traded for leakage after routing also holds rvt logic and flops
 if grep -qE '^\s*[A-Za-z0-9_]+_ASAP7_75t_R\s' "$netlist"; then
-  for group in SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz \
-               SEQ_RVT_SS_nldm_220123.lib; do
-    libs+=("$lib_dir/asap7sc7p5t_$group")
-  done
+  kit_libraries RVT "SIMPLE AO OA SEQ"
 fi
-libs+=("$lib_dir/fakeregfile_32x46.lib" "$lib_dir/fakeregfile_128x64.lib")
+register_file_libraries
 
 # reference from the rtl
 gatesyn ref --top "$top" -G SETS="$SETS" ${libs[@]/#/--lib } --remove-port "$EQUIV_REMOVED_PORTS" \

@@ -23,15 +23,10 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # slow-corner libraries, as synthesis reads them
-lib_dir=$(realpath "$PLATFORM_DIR/lib/NLDM")
+source tools/equiv_libs.sh
 libs=()
-for vt in LVT SLVT; do
-  for group in INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz \
-               OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
-    libs+=("$lib_dir/asap7sc7p5t_$group")
-  done
-done
-libs+=("$lib_dir/fakeregfile_32x46.lib" "$lib_dir/fakeregfile_128x64.lib")
+kit_libraries "LVT SLVT" "INVBUF SIMPLE AO OA SEQ"
+register_file_libraries
 liberty=$(printf "'%s', " "${libs[@]}")
 
 # reference and netlist of one module of one copy
@@ -135,17 +130,19 @@ read_unit() {
   folder=$out/$(echo "$1" | tr ':,=' '_._')
 }
 
+# reference and netlist of the unit from both copies
+build_both() {
+  build_copy "$module" "$folder/copy_release" "$release_files" "${parameters[@]}" \
+    && build_copy "$module" "$folder/copy_part" "$part_files" "${parameters[@]}" \
+    || { echo "  no reference or netlist"; return 1; }
+}
+
 # each copy's netlist against its own RTL and against the other copy's RTL
 failed=()
 for unit in $EQUIV_RTL_UNITS; do
   read_unit "$unit"
   echo "rtl equivalence of $unit"
-  if ! build_copy "$module" "$folder/copy_release" "$release_files" "${parameters[@]}" \
-     || ! build_copy "$module" "$folder/copy_part" "$part_files" "${parameters[@]}"; then
-    echo "  no reference or netlist"
-    failed+=("$unit")
-    continue
-  fi
+  build_both || { failed+=("$unit"); continue; }
   status=0
   prove "$module" "$folder/release" "$folder/copy_release" "$folder/copy_release" || status=1
   prove "$module" "$folder/part" "$folder/copy_part" "$folder/copy_part" || status=1
@@ -158,11 +155,7 @@ done
 for unit in $EQUIV_RTL_CHANGED; do
   read_unit "$unit"
   echo "rtl comparison of changed $unit"
-  if ! build_copy "$module" "$folder/copy_release" "$release_files" "${parameters[@]}" \
-     || ! build_copy "$module" "$folder/copy_part" "$part_files" "${parameters[@]}"; then
-    echo "  no reference or netlist"
-    continue
-  fi
+  build_both || continue
   compare_references "$folder/copy_release/ref.v" "$folder/copy_part/ref.v"
   prove "$module" "$folder/part_on_release" "$folder/copy_release" "$folder/copy_part" "$EQUIV_RTL_CHANGED_WALL_S" || true
   grep -hE 'Found difference|diagnosis' "$folder/part_on_release/eqcheck.out" | head -16 | sed 's/^.*\] /    /' || true
