@@ -367,10 +367,11 @@ slvt: $(CHECK_NETLIST)
 clock-check: $(CHECK_DESIGN)
 	mkdir -p $(CHECKS)
 	CHECK_DESIGN=$(CHECK_DESIGN) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(FUNC_SDC) CHECK_CORNERS="ss tt ff" \
+	CHECK_DEF=$(wildcard $(basename $(CHECK_DESIGN)).def) CHECK_VERILOG=$(wildcard $(basename $(CHECK_DESIGN)).v) \
 	CHECK_INSERTION=$(CLOCK_INSERTION_PS) CHECK_SKEW=$(CLOCK_SKEW_PS) CHECK_SLEW=$(CLOCK_SLEW_PS) \
 	$(LAYOUT) checks/clock_check.tcl > $(CHECKS)/clock.log 2>&1 \
 	  || { grep -E '^(clock check|clk|hclk|FAIL)' $(CHECKS)/clock.log || tail -20 $(CHECKS)/clock.log; exit 1; }
-	grep -E '^(clock check|clk|hclk)' $(CHECKS)/clock.log
+	grep -E '^(clock check|input|clk|hclk)' $(CHECKS)/clock.log
 	grep '^PASS clock' $(CHECKS)/clock.log
 
 # clock latency of the hand-off models beside the measured insertion
@@ -382,7 +383,8 @@ liberty-latency:
 	python3 checks/liberty_latency.py $(LATENCY_LIBS) --insertion $(CHECKS)/clock.log --ports
 
 ir-list:
-	python3 checks/ir_list.py --run $(IR_RUN) --supply $(IR_SUPPLY) --scale $(IR_SCALE) --limit $(IR_PCT) --out $(CHECKS)/ir
+	python3 checks/ir_list.py --run $(IR_RUN) --supply $(IR_SUPPLY) --scale $(IR_SCALE) --limit $(IR_PCT) --out $(CHECKS)/ir \
+	  --def $(BUILD)/final.def --netlist $(BUILD)/final.v
 
 .PHONY: scan-sim fourstate slvt clock-check liberty-latency ir-list
 

@@ -17,7 +17,7 @@ HANDOFF_DESIGN := $(addprefix $(HANDOFF)/design/,final.odb final.def) $(VIEW_FIL
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/design/$(DESIGN)_%.sdc)
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_REPORTS:%=$(HANDOFF)/reports/timing/$(mode)/$(corner)/%.rpt)))
-HANDOFF_IR := $(addprefix $(HANDOFF)/reports/ir/,ir_VDD.png ir_VSS.png ir_VDD.tsv ir_VSS.tsv)
+HANDOFF_IR := $(addprefix $(HANDOFF)/reports/ir/,ir_VDD.png ir_VSS.png ir_VDD.tsv ir_VSS.tsv ir_record.txt)
 HANDOFF_OTHER := $(addprefix $(HANDOFF)/reports/,report.json clock.log ir_hot_spots.rst handoff_check.log)
 HANDOFF_FILES := $(HANDOFF_DESIGN) $(HANDOFF_TIMING) $(HANDOFF_IR) $(HANDOFF_OTHER)
 
@@ -40,18 +40,16 @@ $(HANDOFF_TIMING) $(HANDOFF)/reports/report.json: $(HANDOFF)/reports/%: $(HANDOF
 	cp $< $@
 
 # own clock check and IR lists
-# Both are run by hand or by make signoff, so each is taken only if it is newer than what it
-# judged: the clock check than the routed database, the IR lists than the sign-off run.
-$(HANDOFF)/reports/clock.log: $(BUILD)/checks/clock.log $(BUILD)/final.odb
-	[ $< -nt $(BUILD)/final.odb ] || { echo "$< is older than $(BUILD)/final.odb: run make clock-check on it"; exit 1; }
+# Both are run by hand or by make signoff. Each records the checksums of what it judged, and
+# the manifest step below takes them only if these equal the files handed over.
+$(HANDOFF)/reports/clock.log: $(CHECKS)/clock.log
 	grep -q '^clock check on $(BUILD)/final.odb, parasitics read from $(BUILD)/final.spef' $< \
 	  || { echo "$< does not judge $(BUILD)/final.odb with $(BUILD)/final.spef"; exit 1; }
 	grep -q '^PASS clock' $< || { echo "$< has no PASS line"; exit 1; }
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_IR): $(HANDOFF)/reports/ir/%: $(BUILD)/checks/ir/% $(HANDOFF_RUN)/report.json
-	[ $< -nt $(HANDOFF_RUN)/report.json ] || { echo "$< is older than $(HANDOFF_RUN)/report.json: run make ir-list"; exit 1; }
+$(HANDOFF_IR): $(HANDOFF)/reports/ir/%: $(CHECKS)/ir/%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -83,10 +81,15 @@ $(HANDOFF)/reports/handoff_check.log: $(HANDOFF)/design/$(DESIGN).lef $(HANDOFF)
 # manifest
 # It is written on every call, because the commit and the state of the tree change without
 # any file of the folder changing.
+HANDOFF_JUDGED := $(addprefix reports/clock.log:,def=design/final.def netlist=design/$(DESIGN).v \
+  design=design/final.odb parasitics=design/$(DESIGN).spef) \
+  $(addprefix reports/ir/ir_record.txt:,def=design/final.def netlist=design/$(DESIGN).v run=reports/report.json)
+
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) $(HANDOFF_RUN)/report.json checks/handoff_manifest.py FORCE
 	python3 checks/handoff_manifest.py --folder $(HANDOFF) --run $(HANDOFF_RUN) --release $(HANDOFF_RELEASE) --out $@ \
 	  --signed $(BUILD)/final.def=$(HANDOFF)/design/final.def --signed $(BUILD)/final.gds=$(HANDOFF)/design/$(DESIGN).gds \
 	  $(foreach mode,$(HANDOFF_MODES),--signed $(SDC_DIR)/$(mode).sdc=$(SDC_DIR)/$(mode).sdc) \
+	  $(addprefix --judged ,$(HANDOFF_JUDGED)) \
 	  $(HANDOFF_FILES:$(HANDOFF)/%=%)
 
 # committed views

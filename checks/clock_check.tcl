@@ -35,6 +35,15 @@ if {$spef ne ""} {
 }
 puts "clock check on $design, parasitics $parasitics"
 
+# inputs by content
+# The hand-off takes this log only for a database whose files have these checksums. The DEF and
+# netlist are those that the stage wrote beside the database.
+foreach {role path} [list design $design parasitics $spef def $::env(CHECK_DEF) netlist $::env(CHECK_VERILOG)] {
+  if {$path eq ""} continue
+  if {![file isfile $path]} { fail "$path is missing" }
+  puts "input $role $path sha256 [lindex [exec sha256sum $path] 0]"
+}
+
 # clock network from the port
 # The walk passes buffers, inverters and clock gates, and stops at every other cell. Its
 # input pins carry the slew, and the pins where it stops are the sinks.

@@ -341,6 +341,9 @@ class Floorplan:
                     break
         self.report("macro halos", not inside, "%d cells within %.2f um of a macro%s" % (
             len(inside), halo, ", such as " + inside[0] if inside else ""))
+        # The channel starts past the halo, as the floorplan's half-density strip does, and must
+        # lie wholly inside the core, so that a pin edge flush with a core edge fails.
+        core_lx, _, core_ux, _ = self.core
         blocked = []
         for name in macros:
             lx, ly, ux, uy = boxes[name]
@@ -348,11 +351,17 @@ class Floorplan:
             if edge is None:
                 blocked.append("%s has no known pin edge" % name)
                 continue
-            strip = (ux, ly, ux + channel, uy) if edge == "east" else (lx - channel, ly, lx, uy)
+            depth = halo + channel
+            strip = (ux, ly, ux + depth, uy) if edge == "east" else (lx - depth, ly, lx, uy)
+            if strip[0] < core_lx - 1e-6 or strip[2] > core_ux + 1e-6:
+                room = core_ux - ux if edge == "east" else lx - core_lx
+                blocked.append("%s has its pins %s, %.2f um from the %s core edge (needs %.2f um)" % (
+                    name, edge, room, edge, depth))
             for other, (ox0, oy0, ox1, oy1) in boxes.items():
                 if other != name and ox0 < strip[2] and ox1 > strip[0] and oy0 < strip[3] and oy1 > strip[1]:
-                    blocked.append("%s faces %s across less than %.0f um" % (name, other, channel))
-        self.report("pin channels", not blocked, "; ".join(blocked) or "every macro pin edge faces %.0f um of open core" % channel)
+                    blocked.append("%s faces %s across less than %.2f um" % (name, other, depth))
+        self.report("pin channels", not blocked, "; ".join(blocked) or
+                    "every macro pin edge faces %.2f um of open core, halo and %.0f um channel" % (halo + channel, channel))
 
     def check_pins(self, centre_tolerance):
         die_x0, die_y0, die_x1, die_y1 = self.d["die"]

@@ -2,6 +2,7 @@
 """Supply pins of the hand-off LEF under the bump pads, and hand-off SDC files that read no other file."""
 
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -11,8 +12,10 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 # feed points stand on strap centres, which the LEF gives to the nanometre
 TOLERANCE = 0.001
 
-BUMP = re.compile(r"^# bump column \d+ row \d+ at \((-?[\d.]+), (-?[\d.]+)\) um: (\w+), \d+ points$", re.M)
-PAD = re.compile(r"^# (\d+) bumps at a [\d.]+ um pitch, ([\d.]+) um pads", re.M)
+# bump array over the block: first pad centre, pitch and pad size in um
+FIRST = 25.0
+PITCH = 50.0
+PAD = 16.0
 
 # commands that read a file, at the start of a command or of a bracketed one
 READS = re.compile(r"(?:^|[;\[])\s*(source|read_\w+|open|exec|load|glob|file|include)\b")
@@ -61,25 +64,60 @@ def read_macro(path, macro):
     return (float(size.group(1)), float(size.group(2))), pins
 
 
-def read_bumps(path):
-    text = open(path).read()
+def read_sources(path):
     try:
-        sources = tomllib.loads(text)["power"]["sources"]
-    except (tomllib.TOMLDecodeError, KeyError) as error:
-        raise CheckError(f"{path} has no power.sources ({error})")
-    pad = PAD.search(text)
-    if not pad:
-        raise CheckError(f"{path} does not give the bump count and pad size in its header")
-    bumps = [(float(x), float(y), net) for x, y, net in BUMP.findall(text)]
-    if len(bumps) != int(pad.group(1)):
-        raise CheckError(f"{path} announces {pad.group(1)} bumps and lists {len(bumps)}")
-    return float(pad.group(2)), bumps, sources
+        with open(path, "rb") as stream:
+            sources = tomllib.load(stream)["power"]["sources"]
+    except (tomllib.TOMLDecodeError, KeyError, TypeError) as error:
+        raise CheckError(f"{path} has no power.sources ({type(error).__name__}: {error})")
+    if not isinstance(sources, dict) or set(sources) != set(SUPPLIES):
+        raise CheckError(f"{path} gives sources for {', '.join(sorted(sources)) or 'no net'}, not for {', '.join(SUPPLIES)}")
+    for net, points in sources.items():
+        for point in points:
+            if not (isinstance(point, list) and len(point) == 3 and isinstance(point[0], str)
+                    and all(isinstance(value, (int, float)) for value in point[1:])):
+                raise CheckError(f"{path}: {net} source {point!r} is not [layer, x, y]")
+    return sources
+
+
+# The pads are found from the feed points alone. Each point must lie under the pad of the array
+# nearest to it, on that pad's net, and every pad of the array must feed at least one point.
+def read_bumps(path, width, height):
+    sources = read_sources(path)
+    columns = max(0, math.ceil((width - FIRST) / PITCH))
+    rows = max(0, math.ceil((height - FIRST) / PITCH))
+    half = PAD / 2
+    fed = {}
+    problems = []
+    for net, points in sources.items():
+        for layer, x, y in points:
+            column = round((x - FIRST) / PITCH)
+            row = round((y - FIRST) / PITCH)
+            bump_x = FIRST + column * PITCH
+            bump_y = FIRST + row * PITCH
+            if not (0 <= column < columns and 0 <= row < rows) or abs(x - bump_x) > half or abs(y - bump_y) > half:
+                problems.append(f"{net} source point ({x:g}, {y:g}) lies under no bump pad")
+                continue
+            owner = "VDD" if (row + column) % 2 == 0 else "VSS"
+            if owner != net:
+                problems.append(f"{net} source point ({x:g}, {y:g}) lies under the {owner} bump ({bump_x:g}, {bump_y:g})")
+                continue
+            fed[(column, row)] = fed.get((column, row), 0) + 1
+    bumps = []
+    for column in range(columns):
+        for row in range(rows):
+            x = FIRST + column * PITCH
+            y = FIRST + row * PITCH
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            if (column, row) not in fed:
+                problems.append(f"bump ({x:g}, {y:g}) {net} feeds no source point")
+            bumps.append((x, y, net))
+    return bumps, sources, problems
 
 
 def check_lef(lef, macro, bumps_file):
     (width, height), pins = read_macro(lef, macro)
-    pad, bumps, sources = read_bumps(bumps_file)
-    failures = []
+    bumps, sources, failures = read_bumps(bumps_file, width, height)
     lines = []
 
     for net, use in SUPPLIES.items():
@@ -95,7 +133,7 @@ def check_lef(lef, macro, bumps_file):
             failures.append(f"pin {net} has no shape on {LAYER}")
 
     # every bump pad covers the centre line of a strap of its own net along the pad's whole height
-    half = pad / 2
+    half = PAD / 2
     for x, y, net in bumps:
         if not (half <= x <= width - half and half <= y <= height - half):
             failures.append(f"bump ({x:g}, {y:g}) {net}: pad is not inside the {width:g} x {height:g} um block")
@@ -105,7 +143,7 @@ def check_lef(lef, macro, bumps_file):
             if x - half <= (shape[0] + shape[2]) / 2 <= x + half and shape[1] <= y - half and shape[3] >= y + half
         ]
         if not straps:
-            failures.append(f"bump ({x:g}, {y:g}) {net}: no {LAYER} shape of pin {net} under the {pad:g} um pad")
+            failures.append(f"bump ({x:g}, {y:g}) {net}: no {LAYER} shape of pin {net} under the {PAD:g} um pad")
         else:
             lines.append(f"bump ({x:g}, {y:g}) {net}: {len(straps)} {LAYER} straps of pin {net} under the pad")
 

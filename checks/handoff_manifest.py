@@ -8,8 +8,14 @@ import datetime
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
+
+
+INPUT = re.compile(r"^input (\w+) (\S+) sha256 ([0-9a-f]{64})$")
+OUTPUT = re.compile(r"^output (\S+) sha256 ([0-9a-f]{64})$")
+RESULT = re.compile(r"^result (\w+)$")
 
 
 class CheckError(Exception):
@@ -47,6 +53,55 @@ def read_run(folder):
         raise CheckError(f"{path} left out {', '.join(report['not_run'])}")
     stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return path, report, stamp.strftime("%Y-%m-%dT%H:%M:%SZ"), digest(path)
+
+
+def read_record(path):
+    inputs = {}
+    outputs = {}
+    results = []
+    with open(path) as stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if match := INPUT.match(line):
+                role, name, sha = match.groups()
+                if role in inputs:
+                    raise CheckError(f"{path} records the {role} twice")
+                inputs[role] = (name, sha)
+            elif match := OUTPUT.match(line):
+                outputs[match.group(1)] = match.group(2)
+            elif match := RESULT.match(line):
+                results.append(match.group(1))
+    if any(result != "PASS" for result in results):
+        raise CheckError(f"{path} gives the result {', '.join(results)}")
+    return inputs, outputs
+
+
+# An own check's record must give, for each role, the checksum of the file handed over, and
+# the outputs that it lists beside itself must be the ones it wrote.
+def judge_records(folder, judged):
+    records = {}
+    for item in judged:
+        record, _, pair = item.partition(":")
+        role, _, name = pair.partition("=")
+        if not (record and role and name):
+            raise CheckError(f"--judged {item} is not RECORD:ROLE=FILE")
+        records.setdefault(record, []).append((role, name))
+    lines = []
+    for record, pairs in records.items():
+        path = os.path.join(folder, record)
+        inputs, outputs = read_record(path)
+        for role, name in pairs:
+            if role not in inputs:
+                raise CheckError(f"{path} records no checksum of a {role}, so it is tied to no {name}")
+            source, sha = inputs[role]
+            if digest(os.path.join(folder, name)) != sha:
+                raise CheckError(f"{path} judged {source} with sha256 {sha[:16]}, which differs from {name} of the hand-off")
+        for name, sha in outputs.items():
+            if digest(os.path.join(os.path.dirname(path), name)) != sha:
+                raise CheckError(f"{os.path.join(os.path.dirname(path), name)} differs from what {path} records of it")
+        lines.append((record, ", ".join(f"{role} {name}" for role, name in pairs)
+                      + (f", {len(outputs)} outputs" if outputs else "")))
+    return lines
 
 
 def commit_state():
@@ -120,6 +175,9 @@ def main():
     parser.add_argument("--run", help="output folder of the whole sign-off run; not with --index")
     parser.add_argument("--signed", action="append", default=[], metavar="INPUT=FILE",
                         help="a file that must equal an input of the sign-off run; may be repeated")
+    parser.add_argument("--judged", action="append", default=[], metavar="RECORD:ROLE=FILE",
+                        help="an own check's record, whose checksum of ROLE must equal FILE's, both in the folder; "
+                        "may be repeated")
     parser.add_argument("--release", required=True, help="release that the folder hands over")
     parser.add_argument("--out", required=True, help="manifest to write")
     parser.add_argument("--index", action="store_true",
@@ -127,8 +185,8 @@ def main():
     parser.add_argument("files", nargs="+", help="files of the folder, relative to it; with --index, grade folders")
     args = parser.parse_args()
     if args.index:
-        if args.run or args.signed:
-            parser.error("--index takes no --run or --signed: each grade folder's manifest names its own")
+        if args.run or args.signed or args.judged:
+            parser.error("--index takes no --run, --signed or --judged: each grade folder's manifest names its own")
         return write_index(args)
     if not args.run:
         parser.error("--run is required for a grade folder")
@@ -167,8 +225,10 @@ def main():
             raise CheckError(f"{args.folder} holds files that are not part of the hand-off: {', '.join(stale[:5])}; "
                              "remove the folder and collect it again")
 
+        judged = judge_records(args.folder, args.judged)
+
         commit, tree = commit_state()
-    except (CheckError, OSError) as error:
+    except (CheckError, OSError, UnicodeDecodeError) as error:
         print(f"FAIL handoff: {error}")
         return 1
 
@@ -182,6 +242,8 @@ def main():
         for pair in args.signed:
             name, _, path = pair.partition("=")
             out.write(f"# signed input\t{name}\tsha256 {report['inputs'][name]}\n")
+        for record, matched in judged:
+            out.write(f"# own record\t{record}\t{matched}\n")
         out.write("sha256\tbytes\tfile\n")
         for sha, size, name in rows:
             out.write(f"{sha}\t{size}\t{name}\n")

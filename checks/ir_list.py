@@ -3,12 +3,15 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import math
 import os
 import sys
 
 COLUMNS = ("Instance", "X location", "Y location", "Voltage")
 LISTED = 10
+RECORD = "ir_record.txt"
 
 
 class CheckError(Exception):
@@ -43,6 +46,30 @@ def read_rail(path, nominal):
     if not worst:
         raise CheckError(f"{path} holds no instance")
     return worst, lowest, highest
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+# The run's report gives the checksum of the DEF it analysed, so the record names the layout
+# of the voltages and not whatever DEF lies in the build folder now.
+def run_inputs(run, def_name, netlist):
+    path = os.path.join(run, "report.json")
+    try:
+        with open(path) as stream:
+            inputs = json.load(stream)["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path} gives no inputs ({type(error).__name__}: {error})")
+    if def_name not in inputs:
+        raise CheckError(f"{path} lists no input {def_name}, so its voltages are of another layout")
+    if not os.path.isfile(netlist):
+        raise CheckError(f"{netlist} is missing")
+    return [("run", path, digest(path)), ("def", def_name, inputs[def_name]), ("netlist", netlist, digest(netlist))]
 
 
 def need_plotting():
@@ -97,13 +124,20 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25, help="power multiple that the limit applies to")
     parser.add_argument("--limit", type=float, default=3.0, help="drop limit in percent of the supply at that multiple")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_name", required=True, help="routed DEF as the sign-off run lists it among its inputs")
+    parser.add_argument("--netlist", required=True, help="netlist written with that DEF")
     args = parser.parse_args()
     rails = dict(item.split("=", 1) for item in (args.rail or ["VDD=%g" % args.supply, "VSS=0"]))
 
     failed = 0
+    outputs = []
+    record = os.path.join(args.out, RECORD)
     try:
         need_plotting()
         os.makedirs(args.out, exist_ok=True)
+        if os.path.exists(record):
+            os.remove(record)
+        inputs = run_inputs(args.run, args.def_name, args.netlist)
         for rail, level in rails.items():
             nominal = float(level)
             worst, lowest, highest = read_rail(os.path.join(args.run, "ir", f"{rail}.voltage.csv"), nominal)
@@ -125,6 +159,7 @@ def main():
                     stream.write(f"{name}\t{x:.3f}\t{y:.3f}\t{1e3 * drop:.3f}\t{share:.3f}\t{args.scale * share:.3f}\n")
             picture = os.path.join(args.out, f"ir_{rail}.png")
             draw(picture, rail, worst, args.supply, args.scale, args.limit)
+            outputs += [listing, picture]
 
             drop, x, y = ranked[0][1]
             share = 100.0 * drop / args.supply
@@ -135,6 +170,17 @@ def main():
             for name, (drop, x, y) in ranked[:LISTED]:
                 print(f"    {name:60s} ({x:8.2f}, {y:8.2f})  {1e3 * drop:7.2f} mV  {args.scale * 100.0 * drop / args.supply:5.2f}%")
             print(f"    list {listing}, map {picture}")
+
+        # inputs and outputs by content, for the hand-off
+        with open(record + ".new", "w") as stream:
+            for role, name, sha in inputs:
+                stream.write(f"input {role} {name} sha256 {sha}\n")
+            for path in outputs:
+                stream.write(f"output {os.path.basename(path)} sha256 {digest(path)}\n")
+            stream.write(f"result {'FAIL' if failed else 'PASS'}\n")
+        os.replace(record + ".new", record)
+        for role, name, sha in inputs:
+            print(f"input {role} {name} sha256 {sha}")
     except (CheckError, OSError, ValueError, ImportError) as error:
         print(f"FAIL ir: {error}")
         return 1

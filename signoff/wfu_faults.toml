@@ -38,12 +38,21 @@ needs = ["build/wfu/final.odb", "build/wfu/final.spef"]
 patch = "tests/cases/ir_hot_flop.patch"
 command = "make ir-list IR_RUN=tests/cases/ir_run CHECKS=build/faults/ir"
 says = "FAIL ir: 1 rails have instances over 3% at 1.25 x virus power"
+needs = ["build/wfu/final.v"]
 
 [[fault]]
 name = "lane_macro_turned"
 build = "python3 tests/cases/turn_lane_macro.py build/wfu/place.def"
 command = "make -o build/wfu/place.def check"
 says = "FAIL  lane-record macros"
+needs = ["build/wfu/place.def"]
+
+# pins flush with the west core edge, with no channel in front of them
+[[fault]]
+name = "lane_macro_west_edge"
+build = "python3 tests/cases/lane_macro_west_edge.py build/wfu/place.def"
+command = "make -o build/wfu/place.def check"
+says = "FAIL  pin channels"
 needs = ["build/wfu/place.def"]
 
 # a flop that the ECO or the flow leaves off the chains
@@ -53,3 +62,18 @@ build = "make -o build/wfu/final.odb build/faults/plain/final.odb.v CHECK_DESIGN
 command = "make -o build/wfu/synth.v -o build/wfu/final.odb scan-sim CHECK_DESIGN=build/wfu/final.odb CHECKS=build/faults/plain"
 says = "FAIL scan shift: flops without a scan input: 1"
 needs = ["build/wfu/final.odb", "build/wfu/synth.v"]
+
+# feed points of one bump missing from the data, with the file's comment lines left as they were
+[[fault]]
+name = "bump_sources_dropped"
+build = "python3 tests/cases/drop_bump_sources.py signoff/wfu_bumps.toml"
+command = "python3 checks/handoff_check.py --lef views/wfu.lef --macro wfu --bumps signoff/wfu_bumps.toml --sdc views/wfu_func.sdc --sdc views/wfu_shift.sdc"
+says = "bump (125, 75) VSS feeds no source point"
+
+# The ECO's layout runs on a tightened clock, so that its new paths miss setup at SS. The layout
+# takes about a minute.
+[[fault]]
+patch = "tests/cases/eco_clock_tight.patch"
+command = "make -o build/wfu/final.odb -o build/wfu_eco1/delta.v eco-layout BACKEND_THREADS=1"
+says = "FAIL eco setup"
+needs = ["build/wfu/final.odb", "build/wfu/final.spef"]

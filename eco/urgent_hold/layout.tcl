@@ -572,6 +572,34 @@ report_clock_sinks clk {ss tt ff}
 report_design_area
 puts "eco: [llength $added] cells added"
 
+# setup at ss
+# The release met setup and the rounds above repair hold alone, so a setup miss on the
+# stage's own extraction stops it before any database is written, as a router marker does.
+set setup_slack [worst_slack -max -corner ss]
+puts [format "eco setup at ss: worst slack %.1f ps" $setup_slack]
+if {$setup_slack < 0} {
+  set new_cells {}
+  foreach inst $added {
+    dict set new_cells [plain $inst] 1
+  }
+  foreach iterm [dict values $moved] {
+    dict set new_cells [plain [$iterm getInst]] 1
+  }
+  set misses [find_timing_paths -path_delay max -corner ss -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set new_misses {}
+  foreach path $misses {
+    set end [get_property $path endpoint]
+    if {[dict exists $new_cells [get_full_name [$end instance]]]} {
+      lappend new_misses [list [get_property $path slack] [get_full_name $end]]
+    }
+  }
+  set new_misses [lsort -real -index 0 $new_misses]
+  puts [format "FAIL eco setup: %d endpoints miss at ss, worst %.1f ps; %d of them end at the added logic or its moved inputs%s" \
+    [llength $misses] $setup_slack [llength $new_misses] \
+    [expr {[llength $new_misses] ? [format ", worst %.1f ps at %s" {*}[lindex $new_misses 0]] : ""}]]
+  exit 1
+}
+
 write_db $::env(STAGE_DB)
 write_def $::env(STAGE_DEF)
 write_verilog $::env(STAGE_NETLIST)
