@@ -446,5 +446,8 @@ include grade.mk
 # low-power part of release 1.3
 include lp.mk
 
+# tests outside the sign-off's bench: hand mutants, counter wrap, the part's clock enables
+include tests/mutants.mk
+
 # hand-off folder and committed views
 include handoff.mk

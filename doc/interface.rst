@@ -417,6 +417,8 @@ Reserved bits read 0 and ignore writes.
 
 The counters are 32 bits wide, wrap at 2^32, count only while
 ``CTRL.COUNT_EN`` is 1 and are cleared by a core reset and by ``CLEAR``.
+A counter that reads 2^32 - 1 reads 0 after its next event, and ``LANES``
+keeps the sum of its increments modulo 2^32.
 An event and a ``CLEAR`` write in the same cycle leave the counter at zero.
 A counter value read over AHB is sampled in one core cycle of the transfer, so
 it can lag the port activity by the few cycles of the crossing.

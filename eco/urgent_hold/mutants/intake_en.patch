@@ -1,0 +1,12 @@
+URGENT_HOLD counts a hold only while INTAKE_EN is set
+--- a/rtl/wfu_regs.sv
++++ b/rtl/wfu_regs.sv
+@@ -196,7 +196,7 @@
+       event_q <= '0;
+       lanes_q <= '0;
+     end else begin
+-      event_q <= {ev_intake_stall & urgent_q, ev_credit_stall, ev_intake_stall, ev_urgent,
++      event_q <= {ev_intake_stall & urgent_q & intake_en, ev_credit_stall, ev_intake_stall, ev_urgent,
+                   ev_lanes_valid, ev_issue, ev_direct, ev_alloc, ev_join, ev_merge,
+                   ev_outcome} & {COUNTERS{count_bit}};
+       lanes_q <= ev_lanes;
