@@ -448,6 +448,7 @@ include lp.mk
 
 # tests outside the sign-off's bench: hand mutants, counter wrap, the part's clock enables
 include tests/mutants.mk
+include tests/lp_enable.mk
 
 # hand-off folder and committed views
 include handoff.mk

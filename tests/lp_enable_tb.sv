@@ -1,0 +1,433 @@
+`timescale 1ns/1ps
+
+// reaches into the RTL hierarchy for the clock-gate enables, so it runs on the RTL only and
+// never on a netlist
+module lp_enable_tb;
+
+  localparam realtime CORE_HALF = 0.5555;
+  localparam realtime FABRIC_HALF = 1.25;
+  localparam int SETS = 32;
+  localparam int WAYS = 4;
+  localparam int POOLS = WAYS * SETS;
+  localparam int CREDITS = 8;
+  localparam int RESET_CYCLES = 16;
+
+  // tick period and register stages from the pools to the candidate
+  localparam int TICK_CYCLES = 16;
+  localparam int DEPTH = 4;
+
+  localparam int STAGE_LEVELS [3] = '{2, 4, 6};
+
+  // 80 ticks pass the turn to urgent at the reset limit of 32 ticks and the age's saturation at 63
+  localparam int WINDOW_TICKS = 80;
+
+  // pools left live in the second window, spread over both halves of the tree
+  localparam int SPARSE_LIVE [5] = '{3, 44, 77, 90, 121};
+  localparam int SPARSE_POOLS = 5;
+  localparam int SPARSE_TICKS = 16;
+
+  localparam int SETTLE_CYCLES = 2 * TICK_CYCLES;
+  localparam int TIMEOUT_CYCLES = 20000;
+
+  logic         clk = 1'b0;
+  logic         hclk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         hresetn = 1'b1;
+  logic         br_valid = 1'b0;
+  logic         br_ready;
+  logic [5:0]   br_slot = '0;
+  logic [31:0]  br_active = '0;
+  logic [31:0]  br_taken = '0;
+  logic [29:0]  br_taken_pc = '0;
+  logic [29:0]  br_not_taken_pc = '0;
+  logic         iss_valid;
+  logic [29:0]  iss_pc;
+  logic [31:0]  iss_mask;
+  logic [191:0] iss_slots;
+  logic         iss_credit = 1'b0;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic [15:0]  scan_out;
+
+  // credits are withheld, so the unit commits CREDITS warps and then holds
+  wfu dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .br_valid        (br_valid),
+    .br_ready        (br_ready),
+    .br_slot         (br_slot),
+    .br_active       (br_active),
+    .br_taken        (br_taken),
+    .br_taken_pc     (br_taken_pc),
+    .br_not_taken_pc (br_not_taken_pc),
+    .iss_valid       (iss_valid),
+    .iss_pc          (iss_pc),
+    .iss_mask        (iss_mask),
+    .iss_slots       (iss_slots),
+    .iss_credit      (iss_credit),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .ahb_hsel        (1'b0),
+    .ahb_haddr       ('0),
+    .ahb_htrans      ('0),
+    .ahb_hwrite      (1'b0),
+    .ahb_hsize       (3'b010),
+    .ahb_hwdata      ('0),
+    .ahb_hready      (1'b1),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         ('0),
+    .scan_out        (scan_out)
+  );
+
+  always #(CORE_HALF) clk = !clk;
+  always #(FABRIC_HALF) hclk = !hclk;
+
+  // open clock gates, by enable or test enable
+  logic [POOLS-1:0] pool_gate;
+  logic [1:63]      stage_gate;
+  logic [1:0]       entry_gate;
+
+  for (genvar p = 0; p < POOLS; p++) begin : g_pool_probe
+    assign pool_gate[p] = dut.u_pool_array.g_pool[p].u_gate.enable | dut.u_pool_array.g_pool[p].u_gate.test_enable;
+  end
+
+  for (genvar n = 1; n < 64; n++) begin : g_stage_probe
+    localparam int LEVEL = 8 - $clog2(n + 1);
+
+    if (n == 1) begin : g_root
+      assign stage_gate[n] = dut.u_selector.u_root_clock_gate.enable | dut.u_selector.u_root_clock_gate.test_enable;
+    end else if (LEVEL == STAGE_LEVELS[0] || LEVEL == STAGE_LEVELS[1] || LEVEL == STAGE_LEVELS[2]) begin : g_node
+      assign stage_gate[n] = dut.u_selector.g_node[n].g_stage.u_clock_gate.enable
+                            | dut.u_selector.g_node[n].g_stage.u_clock_gate.test_enable;
+    end else begin : g_none
+      assign stage_gate[n] = 1'b0;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry_probe
+    assign entry_gate[e] = dut.u_intake.g_entry[e].u_clock_gate.enable | dut.u_intake.g_entry[e].u_clock_gate.test_enable;
+  end
+
+  function automatic bit is_stage(int n);
+    int level;
+    level = 8 - $clog2(n + 1);
+    return n == 1 || level inside {STAGE_LEVELS[0], STAGE_LEVELS[1], STAGE_LEVELS[2]};
+  endfunction
+
+  function automatic string name_of(int n);
+    return n == 1 ? "candidate register" : $sformatf("stage node %0d", n);
+  endfunction
+
+  function automatic int stage_nodes();
+    int count = 0;
+    for (int n = 2; n < 64; n++) count += int'(is_stage(n));
+    return count;
+  endfunction
+
+  // pool p is leaf 128 + p of the heap-ordered tree
+  function automatic bit covers(int n, logic [POOLS-1:0] live);
+    int level;
+    level = 8 - $clog2(n + 1);
+    for (int p = 0; p < POOLS; p++) begin
+      if (live[p] && (128 + p) >> level == n) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int stage_nodes_over(logic [POOLS-1:0] live);
+    int count = 0;
+    for (int n = 2; n < 64; n++) count += int'(is_stage(n) && covers(n, live));
+    return count;
+  endfunction
+
+  // directory hash
+  function automatic int set_of(logic [29:0] pc);
+    logic [9:0] fold;
+    logic [9:0] mixed;
+    fold = pc[9:0] ^ pc[19:10] ^ pc[29:20];
+    mixed = 10'(fold * 10'd677);
+    return (int'(mixed) * SETS) >> 10;
+  endfunction
+
+  int cycle;
+  int accepted;
+  int issued;
+  int errors;
+
+  int when = -1;
+
+  task automatic report(string what);
+    errors++;
+    if (errors <= 20) begin
+      $display("lp-enable: cycle %0d: %s", when < 0 ? cycle : when, what);
+    end
+  endtask
+
+  int entry_writes;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (br_valid && br_ready) accepted++;
+    if (iss_valid) issued++;
+    entry_writes += $countones(entry_gate);
+  end
+
+  // one uniform outcome of all lanes, offered from a falling edge until taken
+  task automatic offer(logic [29:0] pc, logic [5:0] slot);
+    @(negedge clk);
+    br_valid = 1'b1;
+    br_slot = slot;
+    br_active = '1;
+    br_taken = '1;
+    br_taken_pc = pc;
+    br_not_taken_pc = pc;
+    while (!br_ready) @(negedge clk);
+    @(posedge clk);
+    @(negedge clk);
+    br_valid = 1'b0;
+  endtask
+
+  // idle windows are logged and judged afterwards, since the tick's phase comes from the port
+  // (br_ready falls two cycles after the tick in which the first pool turns urgent)
+  logic             watching = 1'b0;
+  int               window_start;
+  int               urgent_cycle = -1;
+  logic [POOLS-1:0] pool_log [$];
+  logic [1:63]      stage_log [$];
+  logic [1:0]       entry_log [$];
+
+  always @(posedge clk) begin
+    if (watching) begin
+      if (pool_log.size() == 0) window_start = cycle;
+      pool_log.push_back(pool_gate);
+      stage_log.push_back(stage_gate);
+      entry_log.push_back(entry_gate);
+      if (!br_ready && urgent_cycle < 0) urgent_cycle = cycle;
+      if (iss_valid) report("issue in an idle window");
+      if (br_valid) report("outcome offered in an idle window");
+    end
+  end
+
+  // in every tick period only live pools may load, and only in the tick cycle, and a stage
+  // register with a live pool below it at most once in the DEPTH cycles after it
+  int tick_cycle = -1;
+  int judged_from;
+  int ticks;
+  int pool_loads;
+  int stage_loads;
+  int root_loads;
+  int entry_loads;
+  int period_loads [1:63];
+
+  task automatic judge(logic [POOLS-1:0] live, int judged_ticks);
+    int first;
+    int offset;
+    first = ((tick_cycle - window_start) % TICK_CYCLES + TICK_CYCLES) % TICK_CYCLES;
+    judged_from = window_start + first;
+    ticks = 0;
+    pool_loads = 0;
+    stage_loads = 0;
+    root_loads = 0;
+    entry_loads = 0;
+    for (int i = first; i < first + judged_ticks * TICK_CYCLES && i < pool_log.size(); i++) begin
+      when = window_start + i;
+      offset = (i - first) % TICK_CYCLES;
+      if (offset == 0) begin
+        ticks++;
+        for (int n = 1; n < 64; n++) period_loads[n] = 0;
+      end
+
+      pool_loads += $countones(pool_log[i]);
+      if (offset != 0 && pool_log[i] != '0) begin
+        report($sformatf("pools %h load %0d cycles after a tick", pool_log[i], offset));
+      end else if ((pool_log[i] & ~live) != '0) begin
+        report($sformatf("pools %h load but are not live", pool_log[i] & ~live));
+      end
+
+      for (int n = 1; n < 64; n++) begin
+        if (stage_log[i][n]) begin
+          period_loads[n]++;
+          if (n == 1) root_loads++;
+          else stage_loads++;
+          if (!is_stage(n)) begin
+            report($sformatf("node %0d has no stage register", n));
+          end else if (!covers(n, live)) begin
+            report($sformatf("%s loads with no live pool below it", name_of(n)));
+          end else if (offset == 0 || offset > DEPTH) begin
+            report($sformatf("%s loads %0d cycles after a tick", name_of(n), offset));
+          end else if (period_loads[n] > 1) begin
+            report($sformatf("%s loads %0d times after one tick", name_of(n), period_loads[n]));
+          end
+        end
+      end
+
+      entry_loads += $countones(entry_log[i]);
+      if (entry_log[i] != '0) report($sformatf("intake entries %b load with no outcome offered", entry_log[i]));
+    end
+    when = -1;
+
+    if (ticks != judged_ticks) report($sformatf("%0d ticks judged, %0d expected", ticks, judged_ticks));
+    if (pool_loads > $countones(live) * ticks) report("more pool loads than live pools and ticks");
+    if (stage_loads > stage_nodes_over(live) * ticks) report("more stage loads than stage nodes over live pools and ticks");
+    if (root_loads > ticks) report("more candidate loads than ticks");
+
+    $display("lp-enable: window of %0d ticks from the tick in cycle %0d, %0d pools live under %0d of %0d stage nodes",
+             ticks, judged_from, $countones(live), stage_nodes_over(live), stage_nodes());
+    $display("lp-enable: loads pools %0d (bound %0d), stage nodes %0d (bound %0d), candidate %0d (bound %0d), intake entries %0d (bound 0)",
+             pool_loads, $countones(live) * ticks, stage_loads, stage_nodes_over(live) * ticks, root_loads, ticks, entry_loads);
+
+    pool_log.delete();
+    stage_log.delete();
+    entry_log.delete();
+  endtask
+
+  // receiver that returns one credit at a time, a cycle after each issue
+  int returned;
+
+  task automatic return_credits(int count);
+    for (int k = 0; k < count; k++) begin
+      int issued_before;
+      issued_before = issued;
+      @(negedge clk);
+      iss_credit = 1'b1;
+      @(negedge clk);
+      iss_credit = 1'b0;
+      returned++;
+      while (issued == issued_before && cycle < TIMEOUT_CYCLES) @(negedge clk);
+    end
+  endtask
+
+  bit issued_pc [logic [29:0]];
+
+  always @(posedge clk) begin
+    if (iss_valid) issued_pc[iss_pc] = 1'b1;
+  end
+
+  initial begin
+    int count [SETS];
+    logic [29:0] fill_pc [POOLS];
+    int fill_pool [POOLS];
+    logic [POOLS-1:0] live;
+    int filled;
+    logic [29:0] pc;
+
+    // both resets, asserted by an edge so that the core reset acts before the first clock
+    #0.1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (RESET_CYCLES / 4) @(negedge hclk);
+    hresetn = 1'b1;
+    wait (cycle >= RESET_CYCLES);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // spend every credit on pools in distinct sets
+    for (int s = 0; s < SETS; s++) count[s] = 0;
+    pc = 30'h0100000;
+    for (int k = 0; k < CREDITS; k++) begin
+      while (count[set_of(pc)] != 0) pc++;
+      count[set_of(pc)] = 1;
+      offer(pc, 6'(k));
+      pc++;
+    end
+    while (issued < CREDITS && cycle < TIMEOUT_CYCLES) @(negedge clk);
+    repeat (TICK_CYCLES) @(negedge clk);
+    if (issued != CREDITS) report($sformatf("%0d of %0d warps issued while credits lasted", issued, CREDITS));
+
+    // four new PCs in every set, placed in ways 0 to 3 in turn, so that every pool is live
+    // and no placement is a direct issue
+    for (int s = 0; s < SETS; s++) count[s] = 0;
+    pc = 30'h0200000;
+    filled = 0;
+    while (filled < POOLS) begin
+      if (count[set_of(pc)] < WAYS) begin
+        fill_pool[filled] = count[set_of(pc)] * SETS + set_of(pc);
+        count[set_of(pc)]++;
+        fill_pc[filled] = pc;
+        filled++;
+      end
+      pc++;
+    end
+
+    // the pools that stay live in the second window get the highest PCs
+    pc = 30'h3000000;
+    for (int i = 0; i < POOLS; i++) begin
+      if (fill_pool[i] inside {SPARSE_LIVE}) begin
+        while (set_of(pc) != fill_pool[i] % SETS) pc++;
+        fill_pc[i] = pc;
+        pc++;
+      end
+    end
+
+    for (int i = 0; i < POOLS; i++) begin
+      offer(fill_pc[i], 6'(i));
+    end
+
+    repeat (SETTLE_CYCLES) @(negedge clk);
+    if (accepted != CREDITS + POOLS) report($sformatf("%0d outcomes accepted, %0d offered", accepted, CREDITS + POOLS));
+    if (dut.pool_live != '1) report($sformatf("pools not live before the idle window: %h", ~dut.pool_live));
+    if (!br_ready) report("br_ready low before the idle window");
+
+    // idle window with every pool live, one period longer than judged
+    watching = 1'b1;
+    repeat ((WINDOW_TICKS + 1) * TICK_CYCLES) @(negedge clk);
+    watching = 1'b0;
+    if (urgent_cycle < 0) begin
+      report("no pool turned urgent, so the tick is not known");
+      pool_log.delete();
+      stage_log.delete();
+      entry_log.delete();
+    end else begin
+      tick_cycle = urgent_cycle - 2;
+      $display("lp-enable: the first pool turns urgent in cycle %0d, br_ready is low from cycle %0d", tick_cycle, urgent_cycle);
+      judge('1, WINDOW_TICKS);
+    end
+
+    // every pool is urgent now, so the returned credits issue the pools in the order of their PCs
+    return_credits(POOLS - SPARSE_POOLS);
+    repeat (SETTLE_CYCLES) @(negedge clk);
+    live = '0;
+    for (int i = 0; i < POOLS; i++) begin
+      if (!issued_pc.exists(fill_pc[i])) live[fill_pool[i]] = 1'b1;
+    end
+    if (dut.pool_live != live) report($sformatf("pools live %h, %h expected from the issues", dut.pool_live, live));
+    for (int k = 0; k < SPARSE_POOLS; k++) begin
+      if (!live[SPARSE_LIVE[k]]) report($sformatf("pool %0d issued, expected to stay live", SPARSE_LIVE[k]));
+    end
+    if ($countones(live) != SPARSE_POOLS) report($sformatf("%0d pools left, %0d expected", $countones(live), SPARSE_POOLS));
+
+    // idle window with a few pools live
+    watching = 1'b1;
+    repeat ((SPARSE_TICKS + 1) * TICK_CYCLES) @(negedge clk);
+    watching = 1'b0;
+    if (tick_cycle >= 0) judge(live, SPARSE_TICKS);
+    $write("lp-enable: pools left");
+    for (int p = 0; p < POOLS; p++) if (live[p]) $write(" %0d", p);
+    $write("\n");
+
+    if (issued != CREDITS + returned) report($sformatf("%0d warps issued for %0d credits", issued, CREDITS + returned));
+    if (entry_writes > accepted) report($sformatf("%0d intake entry loads for %0d outcomes", entry_writes, accepted));
+    $display("lp-enable: %0d outcomes accepted, %0d intake entry loads, %0d warps issued, %0d credits returned",
+             accepted, entry_writes, issued, returned);
+
+    if (errors == 0) begin
+      $display("PASS lp-enable: no load without a live pool below or outside the %0d cycles after each tick", DEPTH);
+      $finish;
+    end else begin
+      $display("FAIL lp-enable: %0d errors", errors);
+      $fatal(1, "lp-enable failed");
+    end
+  end
+
+  initial begin
+    wait (cycle >= TIMEOUT_CYCLES);
+    $display("FAIL lp-enable: time-out after %0d cycles", cycle);
+    $fatal(1, "lp-enable timed out");
+  end
+
+endmodule
