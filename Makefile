@@ -307,7 +307,9 @@ early: $(BUILD)/place.def
 
 # ci steps in order, stopping at the first failure
 CI_MUTANTS ?= 1
-CI_STEPS = sources $(if $(filter 1,$(CI_MUTANTS)),mutants) place check equiv early
+# The hand mutants and the faults of the RTL tests take about 10 min more and are left to
+# make signoff.
+CI_STEPS = sources $(if $(filter 1,$(CI_MUTANTS)),mutants) counter-wrap lp-enable place check equiv early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -403,24 +405,46 @@ SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check liberty-latency ir-list pa
 SIGNOFF_CONFIG ?= $(DESIGN)
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
+# tests outside the sign-off's bench, run after the checks of each build
+TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants lp-enable lp-enable-faults
+
+# The four sign-off runs go side by side, SIGNOFF_THREADS each, and the own checks follow one
+# configuration at a time.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG)
+
 .PHONY: signoff signoff-run
 signoff: gds views eco-synth eco-gds eco-views grade-views lp-views
 	@failed=0; results=; \
-	for config in $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG); do \
-	  case $$config in \
+	level_of() { \
+	  case $$1 in \
 	    $(DESIGN)) build=$(BUILD); level="BUILD=$(BUILD)";; \
 	    $(DESIGN)_eco1) build=$(ECO_BUILD); level="$(ECO_LEVEL)";; \
 	    $(GRADE_CONFIG)) build=$(GRADE_BUILD); level="$(GRADE_LEVEL)";; \
 	    *) build=$(LP_BUILD); level="$(LP_LEVEL)";; \
 	  esac; \
-	  for step in signoff-run $(SIGNOFF_CHECKS); do \
+	}; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  level_of $$config; \
+	  mkdir -p $$build/logs; rm -f $$build/logs/signoff.status; \
+	  { $(MAKE) --no-print-directory signoff-run $$level SIGNOFF_CONFIG=$$config THREADS=$(SIGNOFF_THREADS) \
+	      > $$build/logs/signoff-make.log 2>&1; echo $$? > $$build/logs/signoff.status; } & \
+	done; \
+	wait; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  level_of $$config; \
+	  if [ "$$(cat $$build/logs/signoff.status 2>/dev/null)" = 0 ]; then result=passed; \
+	  else result=failed; failed=$$((failed + 1)); fi; \
+	  results="$$results$$config signoff-run $$result"$$'\n'; \
+	  for step in $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step $$level SIGNOFF_CONFIG=$$config CHECK_DESIGN=$$build/final.odb \
 	      CHECK_SPEF=$$build/final.spef IR_RUN=build/signoff/$$config PATH_SIGNOFF=build/signoff/$$config/report.json; \
 	    then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
 	    results="$$results$$config $$step $$result"$$'\n'; \
 	  done; \
 	done; \
-	for item in $(ECO_CHECKS:%=$(DESIGN)_eco1/%) $(GRADE_CHECKS:%=$(GRADE_CONFIG)/%) $(LP_CHECKS:%=$(LP_CONFIG)/%); do \
+	for item in $(ECO_CHECKS:%=$(DESIGN)_eco1/%) $(GRADE_CHECKS:%=$(GRADE_CONFIG)/%) $(LP_CHECKS:%=$(LP_CONFIG)/%) \
+	  $(TEST_CHECKS:%=tests/%); do \
 	  if $(MAKE) --no-print-directory $${item#*/}; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
 	  results="$${results}$${item%%/*} $${item#*/} $$result"$$'\n'; \
 	done; \
