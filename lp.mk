@@ -1,13 +1,13 @@
 # low-power part: the release 1.1 function at 900 MHz with less power, in the slot of release 1.1
-# The part's sources are release 1.1's patched copy with the 1.0 GHz grade's model patch and the
-# part's own RTL patch (lowpower/plan.rst says why). The copy is built from synthesis to GDS by the
+# The part's sources are release 1.1's patched copy with the part's own RTL patch
+# (lowpower/plan.rst says why). The copy is built from synthesis to GDS by the
 # generic rules above, on release 1.0's outline with the committed abstract's pins, and cells with
 # slack are moved to the rvt flavour after routing.
 LP_DIR := lowpower
 LP_CONFIG := $(DESIGN)_lp
 LP_BUILD := build/$(LP_CONFIG)
 LP_SRC := $(LP_BUILD)/src
-LP_PATCHES := $(GRADE_DIR)/model.patch $(sort $(wildcard $(LP_DIR)/*.patch))
+LP_PATCHES := $(sort $(wildcard $(LP_DIR)/*.patch))
 
 LP_SETTINGS := DESIGN_JSON=$(LP_SRC)/design.json SDC_DIR=constraints \
   CORE_WIDTH=$(GRADE_CORE_WIDTH) CORE_HEIGHT=$(GRADE_CORE_HEIGHT) FLOORPLAN_SCRIPT=flow/floorplan_pins.tcl \

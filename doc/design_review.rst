@@ -202,7 +202,8 @@ that it removed in a copy of the RTL failed the bench.
        cannot be urgent before 20,260.
      - high
      - The grade's model lets a commit end urgency only where the committed
-       pool may be urgent then (``grades/1ghz/model.patch``); the bench is
+       pool may be urgent then (``grades/1ghz/model.patch``, and since
+       release 1.3 release 1.1's model patch, for every build); the bench is
        unchanged.
      - the grade's bench runs (run r15); by hand, all twelve runs with the
        grade's model at 1.111 ns, and an RTL copy with ``URGENT_HOLD`` one

@@ -86,6 +86,7 @@ package wfu_fault_pkg;
   int bist_started = 0;
   int bist_complete = 0;
   int bist_mismatches = 0;
+  int bist_read_errors[string];
   realtime bist_start_time = 0.0;
 
   function automatic void bist_watch_begin();
@@ -93,6 +94,7 @@ package wfu_fault_pkg;
     bist_started = 0;
     bist_complete = 0;
     bist_mismatches = 0;
+    bist_read_errors.delete();
     bist_watch = 1'b1;
   endfunction
 
@@ -119,7 +121,8 @@ module wfu_bist_monitor #(
   input logic [$clog2(WORDS)-1:0] write_address,
   input logic                     write_enable,
   input logic [BITS-1:0]          write_data,
-  input logic [BITS-1:0]          write_mask
+  input logic [BITS-1:0]          write_mask,
+  input logic [BITS-1:0]          read_data
 );
 
   timeunit 1ns;
@@ -147,6 +150,13 @@ module wfu_bist_monitor #(
   bit finished = 1'b0;
   int index = 0;
   int mismatches = 0;
+
+  // contents as the sequence wrote them, and the read whose data arrive at the next edge
+  logic [BITS-1:0] written [WORDS];
+  bit read_pending = 1'b0;
+  int read_word = 0;
+  int read_cycle = 0;
+  logic [BITS-1:0] read_expected;
 
   initial begin
     path = $sformatf("%m");
@@ -250,6 +260,26 @@ module wfu_bist_monitor #(
     mismatches = 0;
   endfunction
 
+  // read data are counted apart, since an injected fault must show up there and nowhere else
+  function automatic void report_read(string message);
+    if (!wfu_fault_pkg::bist_read_errors.exists(path)) begin
+      wfu_fault_pkg::bist_read_errors[path] = 0;
+    end
+    wfu_fault_pkg::bist_read_errors[path]++;
+    if (wfu_fault_pkg::target >= 0 && wfu_fault_pkg::contains(path, wfu_fault_pkg::target_path())) begin
+      if (wfu_fault_pkg::bist_read_errors[path] == 1) begin
+        $display("%s: injected fault seen, %s", path, message);
+      end
+    end else if (wfu_fault_pkg::bist_read_errors[path] <= REPORTED) begin
+      $display("ERROR %s: %s", path, message);
+    end
+  endfunction
+
+  function automatic bit opens(operation_t op);
+    return read_enable === op.read && write_enable === op.write && (!op.write ||
+           (write_address === $clog2(WORDS)'(op.address) && write_data === op.data && write_mask === op.mask));
+  endfunction
+
   always @(posedge clk) begin
     operation_t op;
     bit watching;
@@ -268,17 +298,28 @@ module wfu_bist_monitor #(
       close_run();
     end
 
-    // every macro takes its first access in the same cycle
+    // read data of the last read of the sequence
+    if (read_pending && watching) begin
+      if (read_data !== read_expected) begin
+        report_read($sformatf("memory-test cycle %0d reads word %0d as %h, %h was written", read_cycle, read_word,
+                              read_data, read_expected));
+      end
+    end
+    read_pending = 1'b0;
+
+    // the sequence begins with the first write of word 0, and every macro sees it in the same cycle
     access = read_enable !== 1'b0 || write_enable !== 1'b0;
-    if (watching && !started && access) begin
+    if (watching && !started && opens(expected(0))) begin
       started = 1'b1;
       if (wfu_fault_pkg::bist_started == 0) begin
         wfu_fault_pkg::bist_start_time = $realtime;
       end else if ($realtime != wfu_fault_pkg::bist_start_time) begin
-        report($sformatf("first memory-test access at %0.3f ns, another macro's at %0.3f ns",
+        report($sformatf("memory test begins at %0.3f ns, another macro's at %0.3f ns",
                          $realtime, wfu_fault_pkg::bist_start_time));
       end
       wfu_fault_pkg::bist_started++;
+    end else if (watching && !started && access) begin
+      report($sformatf("access before the memory test began: %s", port_text()));
     end
 
     if (watching && started && !finished) begin
@@ -294,6 +335,13 @@ module wfu_bist_monitor #(
       if (wrong) begin
         report($sformatf("memory-test cycle %0d (element %0d, word %0d) expects %s, the port has %s",
                          index + 1, op.element, op.address, operation_text(op), port_text()));
+      end else if (op.read) begin
+        read_pending = 1'b1;
+        read_word = op.address;
+        read_cycle = index + 1;
+        read_expected = written[op.address];
+      end else if (op.write) begin
+        written[op.address] = (written[op.address] & ~op.mask) | (op.data & op.mask);
       end
       index++;
       if (index == CYCLES) begin

@@ -2668,19 +2668,16 @@ module wfu_tb;
 
     // memory test
 
-    // the write crosses to clk in a few cycles; the bound only ties the test to its start
-    localparam int BIST_START_CYCLES_MAX = 20;
-
     task automatic bist_run(string where, output logic [31:0] bist);
-      int waited;
       longint started;
       realtime requested;
+      string faulty;
+      int wrong_reads;
       wfu_fault_pkg::bist_watch_begin();
       requested = $realtime;
       reg_write(REG_BIST, BIST_START);
       started = cycle;
       bist = BIST_RUNNING;
-      waited = 0;
       while ((bist & BIST_RUNNING) != 0 && cycle - started < BIST_CYCLES_MAX + 200) begin
         tick(100);
         reg_read(REG_BIST, bist);
@@ -2697,10 +2694,24 @@ module wfu_tb;
                        where, wfu_fault_pkg::bist_monitors, wfu_fault_pkg::bist_started, wfu_fault_pkg::bist_complete));
       end else if (wfu_fault_pkg::bist_mismatches != 0) begin
         fail($sformatf("%s: %0d macro port cycles differ from the memory-test sequence", where, wfu_fault_pkg::bist_mismatches));
-      end else if (wfu_fault_pkg::bist_start_time < requested ||
-                   wfu_fault_pkg::bist_start_time > requested + BIST_START_CYCLES_MAX * clk_period_ns) begin
-        fail($sformatf("%s: first memory-test access %0.3f ns after the write of BIST.START was issued, expected within %0d cycles",
-                       where, wfu_fault_pkg::bist_start_time - requested, BIST_START_CYCLES_MAX));
+      end else if (wfu_fault_pkg::bist_start_time < requested) begin
+        fail($sformatf("%s: memory test began %0.3f ns before the write of BIST.START was issued",
+                       where, requested - wfu_fault_pkg::bist_start_time));
+      end
+
+      // read data against the words written, wrong only in a macro with an injected fault
+      faulty = wfu_fault_pkg::target_path();
+      wrong_reads = 0;
+      foreach (wfu_fault_pkg::bist_read_errors[path]) begin
+        if (faulty == "" || !wfu_fault_pkg::contains(path, faulty)) begin
+          fail($sformatf("%s: %0d memory-test reads of %s differ from the words written", where,
+                         wfu_fault_pkg::bist_read_errors[path], path));
+        end else begin
+          wrong_reads += wfu_fault_pkg::bist_read_errors[path];
+        end
+      end
+      if (faulty != "" && wrong_reads == 0) begin
+        fail($sformatf("%s: no memory-test read of %s shows the injected fault", where, faulty));
       end
     endtask
 

@@ -42,7 +42,7 @@
        default: return $sformatf("0x%03h", address);
      endcase
    endfunction
-@@ -595,9 +598,403 @@
+@@ -595,9 +598,567 @@
      longint intake_stall;
    } count_t;
  
@@ -63,8 +63,7 @@
 +    bit ready;
 +    bit issued;
 +    bit credit;
-+    bit buffer_ok;
-+    bit split_idle;
++    logic [1:0] parts;
 +    logic [2:0] ctrl_known;
 +    logic [2:0] ctrl;
 +    bit bist;
@@ -82,10 +81,13 @@
 +  localparam longint NO_CYCLE = 64'sd1 << 60;
 +
 +  // URGENT_HOLD counts cycle t + 1 when br_valid is high and br_ready low in t + 1 and an urgent
-+  // pool was live in t. Urgency in t is read from br_ready in t + 1 wherever the rest of the
-+  // intake rule is known to allow it, and otherwise from the ages of the pools seen at the port.
-+  // What neither settles is carried over from the cycles around, since urgency begins only after a
-+  // tick and ends only after a commit, or after a tick that may follow a change of AGE.LIMIT.
++  // pool was live in t. Urgency in t is read from br_ready in t + 1 wherever the intake buffer is
++  // known to have room and INTAKE_EN is known to be 1, and otherwise from the ages of the pools seen
++  // at the port. What neither settles is carried over from the cycles around, since urgency begins
++  // only after a tick and ends only after the commit of a pool that may be urgent, or after a tick
++  // that may follow a change of AGE.LIMIT. The ports leave urgency open only where br_ready is low
++  // for a full buffer or for INTAKE_EN while a pool may turn urgent or its commit may end urgency,
++  // and the check then takes the range.
 +  class wfu_hold_model;
 +    hold_cycle_t trace[$];
 +    longint first_cycle;
@@ -95,6 +97,7 @@
 +    longint part_accepted[$];
 +    int part_set[$];
 +    int credits;
++    logic [6:0] buffer_states[];
 +
 +    // results of the last reference
 +    int tick_phase;
@@ -164,31 +167,265 @@
 +      return int'(cycle - first_cycle);
 +    endfunction
 +
-+    // counts the stall cycles in from_cycle to to_cycle - 1; pending is the acceptance cycle of the
-+    // oldest partial warp not yet issued, or NO_CYCLE
-+    function void reference(longint from_cycle, longint to_cycle, longint pending);
++    // the cycles in which each pool may be, and must be, urgent: allocated three to seven cycles after
++    // its acceptance unless a direct issue may wait, and no later than four cycles before its commit;
++    // marks the commits of pools that may be urgent
++    function void pool_windows(longint pending, ref bit held[], ref bit may[], ref bit must[], ref bit urgent_commit[]);
 +      int size;
-+      int next_warp;
-+      int counter;
-+      int unblocked;
-+      int idle;
 +      int low;
 +      int high;
 +      int first;
 +      int last;
-+      bit steady;
-+      bit risky;
-+      bit settled;
-+      int placed[SETS_MAX];
-+      int freed[SETS_MAX];
-+      bit direct_near[];
-+      bit commit[];
-+      bit possible[];
-+      bit reliable[];
-+      bit rise[];
-+      bit fall[];
 +      int may_count[];
 +      int must_count[];
++      bit settled;
++      longint at;
++      longint commit_cycle;
++      longint allocated_max;
++      longint left;
++      size = trace.size();
++      may_count = new[size + 1];
++      must_count = new[size + 1];
++      for (int i = 0; i < size; i++) begin
++        urgent_commit[i] = i + COMMIT_TO_PORT >= size;
++      end
++      for (int k = 0; k <= warp_port.size(); k++) begin
++        if (k < warp_port.size()) begin
++          commit_cycle = warp_port[k] - COMMIT_TO_PORT;
++          at = warp_oldest[k];
++        end else if (pending != NO_CYCLE) begin
++          commit_cycle = first_cycle + size;
++          at = pending;
++        end else begin
++          break;
++        end
++        first = clip(at + 1);
++        last = clip(commit_cycle);
++        low = 63;
++        for (int i = first; i <= last; i++) begin
++          if (int'(trace[i].limit_low) < low) begin
++            low = trace[i].limit_low;
++          end
++        end
++        first = clip(urgent_from(at + 3, low, 1'b0));
++        if (urgent_from(at + 3, low, 1'b0) <= commit_cycle) begin
++          may_count[first]++;
++          may_count[last + 1]--;
++          urgent_commit[last] = 1'b1;
++        end
++        if (k == warp_port.size()) begin
++          continue;
++        end
++        settled = 1'b1;
++        for (longint c = at - 8; c <= at + SELECTABLE_MAX; c++) begin
++          if (c >= first_cycle && c < first_cycle + size && held[c - first_cycle]) begin
++            settled = 1'b0;
++          end
++        end
++        allocated_max = settled ? at + SELECTABLE_MAX : commit_cycle - SELECTOR_LAG;
++
++        // a part split off in cycle s reaches lookup in s + 1 and, finding a way, is never held
++        // there, so it allocates in s + 2
++        if (buffer_states.size() == size && at >= first_cycle) begin
++          left = buffer_leaves(at);
++          if (left != NO_CYCLE && left + 2 < allocated_max) begin
++            allocated_max = left + 2;
++          end
++        end
++        high = 1;
++        for (int i = clip(allocated_max); i <= last; i++) begin
++          if (int'(trace[i].limit_high) > high) begin
++            high = trace[i].limit_high;
++          end
++        end
++        if (urgent_from(allocated_max, high, 1'b1) <= commit_cycle) begin
++          must_count[clip(urgent_from(allocated_max, high, 1'b1))]++;
++          must_count[last + 1]--;
++        end
++      end
++      for (int i = 0; i < size; i++) begin
++        if (i > 0) begin
++          may_count[i] += may_count[i - 1];
++          must_count[i] += must_count[i - 1];
++        end
++        may[i] = may_count[i] > 0;
++        must[i] = must_count[i] > 0;
++      end
++    endfunction
++
++    // the last cycle in which the outcome taken in cycle accepted can still be in the intake buffer,
++    // or NO_CYCLE while the buffer states leave it there to the end of the trace
++    function longint buffer_leaves(longint accepted);
++      int later;
++      int most;
++      later = 0;
++      for (int i = clip(accepted) + 1; i < trace.size(); i++) begin
++        most = 0;
++        for (int s = 1; s < 7; s++) begin
++          if (buffer_states[i][s] && ((s < 3) ? 1 : 2) > most) begin
++            most = (s < 3) ? 1 : 2;
++          end
++        end
++        if (most <= later) begin
++          return first_cycle + i - 1;
++        end
++        later += int'(trace[i].parts != 0);
++      end
++      return NO_CYCLE;
++    endfunction
++
++    // intake buffer after one cycle: state 0 is empty, 1 and 2 hold one outcome with that many partial
++    // warps left, 3 to 6 hold two; returns -1 for a transfer into a full buffer
++    function int buffer_next(int state, bit hold, int parts, output bit full);
++      int count;
++      int head;
++      int second;
++      count = (state == 0) ? 0 : (state < 3) ? 1 : 2;
++      head = (state == 0) ? 0 : (state < 3) ? state : 1 + (state - 3) / 2;
++      second = (state < 3) ? 0 : 1 + (state - 3) % 2;
++      if (count > 0 && !hold) begin
++        head--;
++        if (head == 0) begin
++          head = second;
++          second = 0;
++          count--;
++        end
++      end
++      if (parts > 0) begin
++        if (count == 2) begin
++          full = 1'b1;
++          return -1;
++        end
++        if (count == 0) begin
++          head = parts;
++        end else begin
++          second = parts;
++        end
++        count++;
++      end
++      full = count == 2;
++      return (count == 0) ? 0 : (count == 1) ? head : 3 + 2 * (head - 1) + (second - 1);
++    endfunction
++
++    // br_ready in cycle i + 1 against the buffer state after cycle i: high only with room left,
++    // and low with room left only for urgency or with the intake off
++    function bit buffer_fits(int i, bit full, ref bit may[]);
++      if (i + 1 >= trace.size()) begin
++        return 1'b1;
++      end
++      if (trace[i + 1].ready) begin
++        return !full;
++      end
++      if (trace[i].ctrl_known[0] && trace[i].ctrl[0] && !trace[i].bist && !may[i]) begin
++        return full;
++      end
++      return 1'b1;
++    endfunction
++
++    // The buffer state is followed as the set of states that agree with br_ready in every cycle,
++    // from the reset forward and from the end back, with the split held or not in every cycle in
++    // which a hold is possible.
++    function void buffer_witness(ref bit held[], ref bit may[], ref urgency_t witness[], ref bit full_possible[]);
++      int size;
++      int next;
++      bit full;
++      bit can_open;
++      bit can_full;
++      bit lost;
++      logic [6:0] ahead[];
++      logic [6:0] behind[];
++      size = trace.size();
++      ahead = new[size + 1];
++      behind = new[size + 1];
++      buffer_states = new[size];
++      ahead[0] = 7'b1;
++      lost = 1'b0;
++      for (int i = 0; i < size; i++) begin
++        ahead[i + 1] = '0;
++        for (int s = 0; s < 7; s++) begin
++          for (int h = 0; h < 2; h++) begin
++            if (!ahead[i][s] || (h == 1 && (!held[i] || s == 0))) begin
++              continue;
++            end
++            next = buffer_next(s, h, trace[i].parts, full);
++            if (next >= 0 && buffer_fits(i, full, may)) begin
++              ahead[i + 1] = ahead[i + 1] | (7'b1 << next);
++            end
++          end
++        end
++        if (ahead[i + 1] == 0) begin
++          if (!lost) begin
++            fail($sformatf("cycle %0d: no state of the intake buffer agrees with br_ready in cycle %0d", first_cycle + i, first_cycle + i + 1));
++          end
++          lost = 1'b1;
++          ahead[i + 1] = '1;
++        end
++      end
++      behind[size] = '1;
++      for (int i = size - 1; i >= 0; i--) begin
++        behind[i] = '0;
++        for (int s = 0; s < 7; s++) begin
++          for (int h = 0; h < 2; h++) begin
++            if (h == 1 && (!held[i] || s == 0)) begin
++              continue;
++            end
++            next = buffer_next(s, h, trace[i].parts, full);
++            if (next >= 0 && behind[i + 1][next] && buffer_fits(i, full, may)) begin
++              behind[i] = behind[i] | (7'b1 << s);
++            end
++          end
++        end
++        if (behind[i] == 0) begin
++          behind[i] = '1;
++        end
++      end
++      for (int i = 0; i < size; i++) begin
++        can_open = 1'b0;
++        can_full = 1'b0;
++        for (int s = 0; s < 7; s++) begin
++          for (int h = 0; h < 2; h++) begin
++            if (!ahead[i][s] || !behind[i][s] || (h == 1 && (!held[i] || s == 0))) begin
++              continue;
++            end
++            next = buffer_next(s, h, trace[i].parts, full);
++            if (next >= 0 && behind[i + 1][next] && buffer_fits(i, full, may)) begin
++              can_open = can_open || !full;
++              can_full = can_full || full;
++            end
++          end
++        end
++        buffer_states[i] = ahead[i] & behind[i];
++        full_possible[i] = can_full || !can_open;
++        if (i + 1 >= size) begin
++          witness[i] = URGENCY_UNKNOWN;
++        end else if (trace[i + 1].ready) begin
++          witness[i] = URGENCY_NO;
++        end else if (trace[i].ctrl_known[0] && trace[i].ctrl[0] && !trace[i].bist && !full_possible[i]) begin
++          witness[i] = URGENCY_YES;
++        end else begin
++          witness[i] = URGENCY_UNKNOWN;
++        end
++      end
++    endfunction
++
++    // counts the stall cycles in from_cycle to to_cycle - 1; pending is the acceptance cycle of the
++    // oldest partial warp not yet issued, or NO_CYCLE
++    function void reference(longint from_cycle, longint to_cycle, longint pending);
++      int size;
++      int counter;
++      bit commit[];
++      bit urgent_commit[];
++      bit possible[];
++      int waiting[];
++      longint last_commit[longint];
++      bit held[];
++      bit full[];
++      int next_warp;
++      int last;
++      int placed[SETS_MAX];
++      int freed[SETS_MAX];
++      bit rise[];
++      bit fall[];
 +      bit may[];
 +      bit must[];
 +      urgency_t witness[];
@@ -198,8 +435,6 @@
 +      urgency_t previous;
 +      longint tick;
 +      longint at;
-+      longint commit_cycle;
-+      longint allocated_max;
 +
 +      size = trace.size();
 +      lower = 0;
@@ -211,14 +446,15 @@
 +      if (size == 0) begin
 +        return;
 +      end
++      buffer_states.delete();
 +      commit = new[size];
-+      direct_near = new[size];
++      urgent_commit = new[size];
 +      possible = new[size];
-+      reliable = new[size];
++      waiting = new[size + 1];
++      held = new[size];
++      full = new[size];
 +      rise = new[size];
 +      fall = new[size];
-+      may_count = new[size + 1];
-+      must_count = new[size + 1];
 +      may = new[size];
 +      must = new[size];
 +      witness = new[size];
@@ -239,9 +475,16 @@
 +        end
 +      end
 +
-+      // a partial warp may be issued directly only while every way of its set can be live: no more
-+      // pools can be live in a set than partial warps were placed in it less the warps committed
-+      // from it
++      // A split is held only by a partial warp that finds every way of its set live while a direct
++      // issue waits for a credit. A set can hold no more live pools than partial warps were placed
++      // in it less the warps committed from it. A direct issue waits at most from its acceptance to
++      // the commit of the last warp with that oldest acceptance cycle; a part with no such warp
++      // joined a pool, unless it is still to be issued.
++      foreach (warp_oldest[w]) begin
++        if (!last_commit.exists(warp_oldest[w]) || last_commit[warp_oldest[w]] < warp_port[w] - COMMIT_TO_PORT) begin
++          last_commit[warp_oldest[w]] = warp_port[w] - COMMIT_TO_PORT;
++        end
++      end
 +      for (int k = 0; k < SETS_MAX; k++) begin
 +        placed[k] = 0;
 +        freed[k] = 0;
@@ -253,55 +496,29 @@
 +          next_warp++;
 +        end
 +        if (placed[part_set[k]] - freed[part_set[k]] >= WAYS) begin
-+          for (int i = clip(part_accepted[k]); i <= clip(part_accepted[k] + 8); i++) begin
-+            direct_near[i] = 1'b1;
++          if (last_commit.exists(part_accepted[k])) begin
++            last = clip(last_commit[part_accepted[k]]);
++          end else begin
++            last = (pending != NO_CYCLE && part_accepted[k] >= pending) ? size - 1 : -1;
++          end
++          if (last >= clip(part_accepted[k] + 1)) begin
++            waiting[clip(part_accepted[k] + 1)]++;
++            waiting[last + 1]--;
 +          end
 +        end
 +        placed[part_set[k]]++;
 +      end
-+
-+      // the buffer model fails once a partial warp that may be issued directly comes close to a
-+      // cycle with no commit, since a second direct issue may then wait. It holds again once
-+      // commits were possible for a while and the model, with nothing of its own to split, gave the
-+      // buffer time to catch up with the two outcomes it can hold
-+      steady = 1'b1;
-+      unblocked = 0;
-+      idle = 0;
 +      for (int i = 0; i < size; i++) begin
-+        risky = 1'b0;
-+        for (int j = i; j <= i + 3 && j < size; j++) begin
-+          risky = risky || (direct_near[i] && !possible[j]);
++        if (i > 0) begin
++          waiting[i] += waiting[i - 1];
 +        end
-+        if (risky) begin
-+          steady = 1'b0;
-+        end
-+        if (!possible[i] || risky) begin
-+          unblocked = 0;
-+          idle = 0;
-+        end else begin
-+          unblocked++;
-+          idle += int'(trace[i].split_idle);
-+        end
-+        if (!steady && unblocked >= 10 && idle >= 6) begin
-+          steady = 1'b1;
-+        end
-+        reliable[i] = steady;
++        held[i] = !possible[i] && waiting[i] > 0;
 +      end
 +
-+      // urgency in cycle i, from br_ready in cycle i + 1
-+      for (int i = 0; i < size; i++) begin
-+        if (i + 1 >= size) begin
-+          witness[i] = URGENCY_UNKNOWN;
-+        end else if (trace[i + 1].ready) begin
-+          witness[i] = URGENCY_NO;
-+        end else if (trace[i].ctrl_known[0] && trace[i].ctrl[0] && !trace[i].bist && reliable[i] && trace[i + 1].buffer_ok) begin
-+          witness[i] = URGENCY_YES;
-+        end else begin
-+          witness[i] = URGENCY_UNKNOWN;
-+        end
-+      end
-+
-+      // the prescaler phase, from every urgency seen to begin
++      // urgency in cycle i, from br_ready in cycle i + 1 and the intake buffer, then the prescaler
++      // phase from every urgency seen to begin
++      pool_windows(pending, held, may, must, urgent_commit);
++      buffer_witness(held, may, witness, full);
 +      for (int i = 1; i < size; i++) begin
 +        if (witness[i - 1] == URGENCY_NO && witness[i] == URGENCY_YES) begin
 +          tick = first_cycle + i - 1;
@@ -313,65 +530,12 @@
 +          end
 +        end
 +      end
++      pool_windows(pending, held, may, must, urgent_commit);
 +
-+      // the cycles in which each pool may be, and must be, urgent: allocated one to seven cycles after
-+      // its acceptance unless a direct issue may wait, and no later than four cycles before its commit
-+      for (int k = 0; k <= warp_port.size(); k++) begin
-+        if (k < warp_port.size()) begin
-+          commit_cycle = warp_port[k] - COMMIT_TO_PORT;
-+          at = warp_oldest[k];
-+        end else if (pending != NO_CYCLE) begin
-+          commit_cycle = first_cycle + size;
-+          at = pending;
-+        end else begin
-+          break;
-+        end
-+        first = clip(at + 1);
-+        last = clip(commit_cycle);
-+        low = 63;
-+        for (int i = first; i <= last; i++) begin
-+          if (int'(trace[i].limit_low) < low) begin
-+            low = trace[i].limit_low;
-+          end
-+        end
-+        first = clip(urgent_from(at + 1, low, 1'b0));
-+        if (urgent_from(at + 1, low, 1'b0) <= commit_cycle) begin
-+          may_count[first]++;
-+          may_count[last + 1]--;
-+        end
-+        if (k == warp_port.size()) begin
-+          continue;
-+        end
-+        settled = 1'b1;
-+        for (longint c = at - 8; c <= at + SELECTABLE_MAX; c++) begin
-+          if (c >= first_cycle && c < first_cycle + size && !reliable[c - first_cycle]) begin
-+            settled = 1'b0;
-+          end
-+        end
-+        allocated_max = settled ? at + SELECTABLE_MAX : commit_cycle - SELECTOR_LAG;
-+        high = 1;
-+        for (int i = clip(allocated_max); i <= last; i++) begin
-+          if (int'(trace[i].limit_high) > high) begin
-+            high = trace[i].limit_high;
-+          end
-+        end
-+        if (urgent_from(allocated_max, high, 1'b1) <= commit_cycle) begin
-+          must_count[clip(urgent_from(allocated_max, high, 1'b1))]++;
-+          must_count[last + 1]--;
-+        end
-+      end
-+      for (int i = 0; i < size; i++) begin
-+        if (i > 0) begin
-+          may_count[i] += may_count[i - 1];
-+          must_count[i] += must_count[i - 1];
-+        end
-+        may[i] = may_count[i] > 0;
-+        must[i] = must_count[i] > 0;
-+      end
-+
++      // a commit ends urgency only if its pool may be urgent; one not yet seen may be of any pool
 +      for (int i = 0; i < size; i++) begin
 +        rise[i] = i > 0 && tick_possible(i - 1) && may[i];
-+        fall[i] = i > 0 && (commit[i - 1] || (tick_possible(i - 1) && trace[i - 1].age_changing));
++        fall[i] = i > 0 && (urgent_commit[i - 1] || (tick_possible(i - 1) && trace[i - 1].age_changing));
 +      end
 +
 +      // carried forward from the reset, then back from the end
@@ -390,7 +554,7 @@
 +                           at + 1, at - 1));
 +          end
 +          if (forward == URGENCY_YES && witness[i] == URGENCY_NO && !fall[i]) begin
-+            fail($sformatf("cycle %0d: urgency ended with no commit in cycle %0d", at, at - 1));
++            fail($sformatf("cycle %0d: urgency ended with no commit of a pool that can be urgent in cycle %0d", at, at - 1));
 +          end
 +          forward = witness[i];
 +        end else if (must[i]) begin
@@ -434,7 +598,7 @@
 +        if (previous == URGENCY_YES && trace[i].ctrl_known[2]) begin
 +          lower++;
 +          upper++;
-+          if (!trace[i].buffer_ok || !trace[i - 1].ctrl_known[0] || !trace[i - 1].ctrl[0]) begin
++          if (full[i - 1] || !trace[i - 1].ctrl_known[0] || !trace[i - 1].ctrl[0]) begin
 +            coincident++;
 +          end
 +        end else if (previous != URGENCY_NO) begin

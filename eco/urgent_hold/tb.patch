@@ -1,6 +1,6 @@
 --- a/tb/wfu_tb.sv
 +++ b/tb/wfu_tb.sv
-@@ -168,13 +168,36 @@
+@@ -168,10 +168,31 @@
    longint credit_plan[$];
    bit credit_in_reset = 1'b0;
  
@@ -28,24 +28,25 @@
    always @(posedge clk) begin
      longint now;
      bit accepted;
-+    bit buffer_ok;
-+    bit split_idle;
++    int parts;
      warp_t w;
      bit give;
      now = cycle;
-+    buffer_ok = ready_expected;
+@@ -209,11 +230,13 @@
  
-     // reset window
-     if (!rst_n) begin
-@@ -199,6 +222,7 @@
-       fail($sformatf("cycle %0d: br_ready %b, expected %b with %0d outcomes in the intake buffer",
-                      now, br_ready, ready_expected, buffer_parts.size()));
-     end
-+    split_idle = !(buffer_parts.size() > 0 && buffer_accepted[0] < now);
-     if (buffer_parts.size() > 0 && buffer_accepted[0] < now) begin
-       buffer_parts[0]--;
-       if (buffer_parts[0] <= 0) begin
-@@ -234,6 +258,19 @@
+     // intake
+     accepted = judge && br_valid && br_ready === 1'b1;
++    parts = 0;
+     if (accepted) begin
+       if (offers.size() == 0) begin
+         fail($sformatf("cycle %0d: bench offer queue empty at a transfer", now));
+       end else begin
+         take_outcome(offers[0], now);
++        parts = outcome_parts(offers[0]);
+         buffer_parts.push_back(outcome_parts(offers[0]));
+         buffer_accepted.push_back(now);
+         void'(offers.pop_front());
+@@ -234,6 +257,19 @@
        stall_exact = 1'b0;
      end
  
@@ -57,7 +58,7 @@
 +      urgency.restart(now + 1);
 +    end else begin
 +      urgency.record(now, '{valid: br_valid, ready: br_ready === 1'b1, issued: iss_valid === 1'b1, credit: iss_credit,
-+                         buffer_ok: buffer_ok, split_idle: split_idle, ctrl_known: ctrl_known(), ctrl: ctrl_state,
++                         parts: 2'(parts), ctrl_known: ctrl_known(), ctrl: ctrl_state,
 +                         bist: bist_maybe, age_changing: write_pending(REG_AGE) || age_lost || now - age_written <= AGE_TICK + 1,
 +                         limit_low: limit_bound(1'b0), limit_high: limit_bound(1'b1)});
 +    end
@@ -65,7 +66,7 @@
      // issue port
      if (judge && !reset_window && iss_valid === 1'b1) begin
        w.pc = iss_pc;
-@@ -306,6 +343,119 @@
+@@ -306,6 +342,119 @@
      end
    end
  
@@ -185,7 +186,7 @@
    // cycles an outcome spends at the head of the intake buffer
    function automatic int outcome_parts(outcome_t o);
      return ((o.active & o.taken) != 0 && (o.active & ~o.taken) != 0) ? 2 : 1;
-@@ -325,11 +475,13 @@
+@@ -325,11 +474,13 @@
      outcomes_accepted++;
      last_accept = now;
      if (taken_lanes != 0) begin
@@ -199,7 +200,7 @@
        void'(board.enter(o.not_taken_pc, not_taken_lanes, o.slot, now, o.tag));
        counts.merges++;
        parts_accepted++;
-@@ -342,6 +494,7 @@
+@@ -342,6 +493,7 @@
        $display("cycle %0d: issue %s", w.cycle, warp_text(w));
      end
      void'(board.issue(w));
@@ -207,7 +208,7 @@
      for (int lane = 0; lane < LANES; lane++) begin
        if (w.mask[lane]) begin
          lane_busy[lane_slot(w.slots, lane)][lane] = 1'b0;
-@@ -365,7 +518,7 @@
+@@ -365,7 +517,7 @@
  
    logic [11:0] reg_list[$] = '{REG_CTRL, REG_AGE, REG_STATUS, REG_BIST, REG_CLEAR, REG_PARAMS,
                                 REG_OUTCOMES, REG_MERGES, REG_JOINS, REG_ALLOCS, REG_DIRECT, REG_ISSUED,
@@ -216,7 +217,7 @@
  
    // outcomes
    function automatic int offer(slot_t slot, mask_t active, mask_t taken, pc_t taken_pc, pc_t not_taken_pc);
-@@ -539,6 +692,7 @@
+@@ -539,6 +691,7 @@
            ahb_results[data_item.id].done = 1'b1;
            ahb_results[data_item.id].abandoned = 1'b1;
            data_active = 1'b0;
@@ -224,7 +225,7 @@
          end
        end
        if (block_edges > 0) begin
-@@ -572,6 +726,9 @@
+@@ -572,6 +725,9 @@
      ahb_hsize <= item.size;
      address_item = item;
      address_active = 1'b1;
@@ -234,7 +235,7 @@
      if (item.block > 0) begin
        hready_block <= 1'b1;
        block_edges = item.block + 1;
-@@ -583,6 +740,11 @@
+@@ -583,6 +739,11 @@
      ahb_results[data_item.id].error = ahb_hresp;
      ahb_results[data_item.id].data = ahb_hrdata;
      ahb_results[data_item.id].waits = data_waits;
@@ -246,7 +247,7 @@
      if (ahb_hresp === 1'b1) begin
        if (!data_last_error || data_error_edges != 1) begin
          fail($sformatf("hclk %0d: ERROR response to %s is not the two-cycle response", hcycle, reg_name(data_item.address)));
-@@ -817,7 +979,7 @@
+@@ -817,7 +978,7 @@
        @(negedge clk);
        rst_n = 1'b0;
        board.clear();
@@ -255,7 +256,7 @@
        recount_busy();
        for (int s = 0; s < sets; s++) begin
          set_count[s] = 0;
-@@ -841,6 +1003,7 @@
+@@ -841,6 +1002,7 @@
        end
        address_active = 1'b0;
        data_active = 1'b0;
@@ -263,7 +264,7 @@
        ahb_after_fabric_reset = 1'b1;
        fabric_reset_edges = low_edges;
      endtask
-@@ -884,10 +1047,53 @@
+@@ -884,10 +1046,53 @@
        if (value[9] > 32'(cycle)) begin
          fail($sformatf("%s: CREDIT_STALL %0d above the cycle count", where, value[9]));
        end
@@ -319,7 +320,7 @@
      task automatic read_counter(logic [11:0] address, output logic [31:0] value);
        reg_read(address, value);
      endtask
-@@ -2255,7 +2461,7 @@
+@@ -2255,7 +2460,7 @@
        reg_write(REG_AGE, 32'd63);
        quiesce("counter case");
        reg_write(REG_CLEAR, 32'h1);
@@ -328,7 +329,7 @@
        use_up_credits();
        reg_read(REG_CREDIT_STALL, value);
        if (value != 0) begin
-@@ -2330,6 +2536,8 @@
+@@ -2330,6 +2535,8 @@
        expected_value[7] = 32'(model.allocs);
        expected_value[8] = 32'(counts.intake_stall);
        expected_value[9] = 32'(hold + 1);
@@ -337,7 +338,7 @@
        check_counters_exact("counter case", expected_value);
        $display("counter case: %0d outcomes, %0d joins, %0d allocations, %0d direct, %0d intake stall cycles, %0d credit stall cycles",
                 counts.outcomes, model.joins, credits + model.allocs, model.directs, counts.intake_stall, hold + 1);
-@@ -2349,7 +2557,7 @@
+@@ -2349,7 +2556,7 @@
  
        // aging of every pool
        reg_write(REG_CLEAR, 32'h1);
@@ -346,7 +347,7 @@
        aging_sweep(12, 1'b0);
        aging_sweep(0, 1'b1);
        reg_read(REG_URGENT, value);
-@@ -2359,6 +2567,253 @@
+@@ -2359,6 +2566,253 @@
        check_counters("aging sweep");
  
        counter_case();
@@ -600,7 +601,7 @@
      endtask
  
      // registers and the AHB port
-@@ -2401,6 +2856,84 @@
+@@ -2401,6 +2855,84 @@
        tick(20);
      endtask
  
@@ -685,7 +686,7 @@
      task automatic test_ahb();
        logic [31:0] data;
        logic [31:0] value;
-@@ -2439,12 +2972,12 @@
+@@ -2439,12 +2971,12 @@
          expect_error(REG_AGE + 12'(offset), 1'b1, 32'h12, 3'b010, "alignment");
          expect_error(REG_PARAMS + 12'(offset), 1'b0, 32'h0, 3'b010, "alignment");
        end
@@ -700,7 +701,7 @@
        foreach (read_only[i]) begin
          expect_error(read_only[i], 1'b1, 32'hFFFF_FFFF, 3'b010, "read-only");
        end
-@@ -2519,12 +3052,13 @@
+@@ -2519,12 +3051,13 @@
          reg_expect(REG_OUTCOMES + 12'(4 * i), 32'h0, "counter after CLEAR");
        end
        reg_write(REG_CTRL, 32'h7);
@@ -715,7 +716,7 @@
  
        // ISSUE_EN 0 keeps pools live; INTAKE_EN 0 stops acceptance alone
        enables();
-@@ -2558,6 +3092,9 @@
+@@ -2558,6 +3091,9 @@
        int ids[$];
        longint warps_before;
        logic [31:0] expected_age;
@@ -725,7 +726,7 @@
        build_hot_pcs(1);
        receiver(RX_LATE, 0, 3);
        traffic_stop = 1'b0;
-@@ -2659,6 +3196,46 @@
+@@ -2659,11 +3195,81 @@
        reg_expect(REG_AGE, AGE_LIMIT_RESET, "both resets: AGE");
        tick(300);
  
@@ -772,7 +773,42 @@
        traffic_stop = 1'b1;
        receiver(RX_PROMPT);
        drain("reset");
-@@ -2866,6 +3443,55 @@
+       tick(40);
+       check_counters("reset");
++      hold_after_reset();
++    endtask
++
++    // an urgency hold counted from the core reset, with no CLEAR in between
++    task automatic hold_after_reset();
++      pc_t pc;
++      int waiting;
++      longint tick_cycle;
++      string where;
++      where = "urgent hold after a core reset";
++      core_reset(10);
++      repeat (AHB_CORE_RESET_RECOVERY) @(posedge hclk);
++      receiver(RX_PROMPT);
++      quiesce(where);
++      reg_write(REG_AGE, 32'd2);
++      use_up_credits();
++      collect = 1'b1;
++      seen.delete();
++      pc = fresh_pc(8);
++      hold_begin(where, 2, pc, tick_cycle);
++      waiting = offer_uniform(new_slot(), 32'h0000_FF00, fresh_pc(13));
++      tick(20);
++      receiver(RX_PROMPT);
++      wait_accepted(waiting);
++      drain(where);
++      tick(20);
++      hold_expect(where, tick_cycle, port_cycle(pc) - COMMIT_TO_PORT);
++      collect = 1'b0;
++      seen.delete();
++      reg_write(REG_AGE, 32'(AGE_LIMIT_RESET));
+     endtask
+ 
+     // memory test
+@@ -2877,6 +3483,55 @@
        ready_model = 1'b0;
      endtask
  
@@ -828,7 +864,7 @@
      // every set filled to four pools of fresh pcs while no credit is left
      task automatic fill_pools();
        slot_t slot;
-@@ -2965,20 +3591,28 @@
+@@ -2976,20 +3631,28 @@
        int lowest_live;
        logic [31:0] direct_before;
        logic [31:0] direct_after;
@@ -860,7 +896,7 @@
        uniform_rate = (rate[0][0] < rate[0][1]) ? rate[0][0] : rate[0][1];
        divergent_rate = (rate[1][0] < rate[1][1]) ? rate[1][0] : rate[1][1];
  
-@@ -2998,6 +3632,23 @@
+@@ -3009,6 +3672,23 @@
                         direct_after - direct_before));
        end
        $display("throughput: issue run with at least %0d pools live, placements per cycle %0.3f", lowest_live, merge_rate);
@@ -884,7 +920,7 @@
        check_counters("throughput");
  
        $display("FIGURE uniform_merge_rate %0.3f", uniform_rate);
-@@ -3079,6 +3730,9 @@
+@@ -3090,6 +3770,9 @@
      task automatic read_params();
        logic [31:0] value;
        reg_read(REG_PARAMS, value);
@@ -894,7 +930,7 @@
        if (value[15:8] >= 16 && value[15:8] <= SETS_MAX && value[7:0] == 8'(WAYS * value[15:8]) && value[19:16] != 0) begin
          sets = value[15:8];
          pools = WAYS * sets;
-@@ -3088,6 +3742,7 @@
+@@ -3099,6 +3782,7 @@
        end
        model = new(sets);
        account = new(credits);
@@ -902,7 +938,7 @@
        $display("configuration: %0d sets, %0d pools, %0d credits", sets, pools, credits);
      endtask
  
-@@ -3134,6 +3789,7 @@
+@@ -3145,6 +3829,7 @@
      board = new();
      account = new(credits);
      model = new(sets);

@@ -82,7 +82,8 @@ module fakeregfile_32x46 (
     .write_address(waddr_in),
     .write_enable(wen_in),
     .write_data(wdata_in),
-    .write_mask(wmask_in)
+    .write_mask(wmask_in),
+    .read_data(rdata_out)
   );
 
 endmodule
