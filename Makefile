@@ -406,7 +406,7 @@ SIGNOFF_CONFIG ?= $(DESIGN)
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 # tests outside the sign-off's bench, run after the checks of each build
-TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants lp-enable lp-enable-faults
+TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants bench-faults lp-enable lp-enable-faults
 
 # The four sign-off runs go side by side, SIGNOFF_THREADS each, and the own checks follow one
 # configuration at a time.

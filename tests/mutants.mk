@@ -47,3 +47,28 @@ counter-wrap-faults: eco-sources
 	$(HAND_MUTANTS) $(ECO_SRC) $(WRAP_FAULTS) --out $(TESTS_BUILD)/counter_wrap_faults \
 	  --threads $(THREADS) --every $(WRAP_BENCH) --define COUNTERS=11
 	grep -H '^ERROR' $(foreach fault,$(WRAP_FAULTS),$(TESTS_BUILD)/counter_wrap_faults/$(basename $(notdir $(fault)))/run.default.log)
+
+# faults the bench must see in every run that reads the counter or tests the memory
+# URGENT_HOLD one too high and one too low fail each run that reads URGENT_HOLD, on release 1.1,
+# the grade and the part, and a wrong read-data bit of one register file fails the bist run of
+# release 1.0 through the memory-test monitor.
+URGENT_HOLD_FAULTS ?= $(sort $(wildcard $(ECO_DIR)/faults/*.patch))
+URGENT_HOLD_RUNS := --run '+test=random +seed=1' --run '+test=random +seed=2' --run '+test=random +seed=3' \
+  --run +test=credit --run +test=urgent --run +test=ahb --run +test=reset --run +test=throughput --run +test=virus
+BENCH_FAULT_COPIES := eco1:$(ECO_SRC) $(GRADE):$(GRADE_SRC) lp:$(LP_SRC)
+
+.PHONY: bench-faults
+bench-faults: eco-sources grade-sources lp-sources
+	$(call patched_copy,$(TESTS_BUILD)/release_src,$(ECO_SOURCES),)
+	@failed=0; \
+	for copy in $(BENCH_FAULT_COPIES); do \
+	  IFS=: read -r name source <<< "$$copy"; \
+	  out=$(TESTS_BUILD)/urgent_hold_faults/$$name; mkdir -p $$out; \
+	  echo "URGENT_HOLD faults on $$source:"; \
+	  $(HAND_MUTANTS) $$source $(URGENT_HOLD_FAULTS) --out $$out --threads $(THREADS) --every \
+	    $(URGENT_HOLD_RUNS) || failed=1; \
+	done; \
+	echo "memory-test monitor on a wrong read-data bit:"; \
+	$(HAND_MUTANTS) $(TESTS_BUILD)/release_src tb/faults/regfile_read_bit.patch --out $(TESTS_BUILD)/monitor_fault \
+	  --threads $(THREADS) --every --run +test=bist || failed=1; \
+	[ $$failed -eq 0 ]
