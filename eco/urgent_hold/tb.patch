@@ -264,7 +264,7 @@
        ahb_after_fabric_reset = 1'b1;
        fabric_reset_edges = low_edges;
      endtask
-@@ -884,10 +1046,53 @@
+@@ -884,10 +1046,66 @@
        if (value[9] > 32'(cycle)) begin
          fail($sformatf("%s: CREDIT_STALL %0d above the cycle count", where, value[9]));
        end
@@ -302,6 +302,19 @@
 +      end
 +    endfunction
 +
++    // A read in traffic samples the count in one cycle of the transfer, which the ports do not
++    // show, so the count is judged against the stall cycles up to the transfer's first and last.
++    function automatic void hold_check_span(string where, logic [31:0] value, longint first, longint last);
++      int lower;
++      urgency.reference(hold_from, first - 2, pending_oldest());
++      lower = urgency.lower;
++      urgency.reference(hold_from, last + 1, pending_oldest());
++      if (value < 32'(lower) || value > 32'(urgency.upper)) begin
++        fail($sformatf("%s: URGENT_HOLD %0d read in cycles %0d to %0d, %0d to %0d stall cycles follow a cycle with an urgent pool",
++                       where, value, first, last, lower, urgency.upper));
++      end
++    endfunction
++
 +    // the reference where it must be exact
 +    function automatic void hold_reference(longint from_cycle, longint to_cycle = NO_CYCLE);
 +      urgency.reference(from_cycle, to_cycle, pending_oldest());
@@ -320,7 +333,7 @@
      task automatic read_counter(logic [11:0] address, output logic [31:0] value);
        reg_read(address, value);
      endtask
-@@ -2255,7 +2460,7 @@
+@@ -2255,7 +2473,7 @@
        reg_write(REG_AGE, 32'd63);
        quiesce("counter case");
        reg_write(REG_CLEAR, 32'h1);
@@ -329,7 +342,7 @@
        use_up_credits();
        reg_read(REG_CREDIT_STALL, value);
        if (value != 0) begin
-@@ -2330,6 +2535,8 @@
+@@ -2330,6 +2548,8 @@
        expected_value[7] = 32'(model.allocs);
        expected_value[8] = 32'(counts.intake_stall);
        expected_value[9] = 32'(hold + 1);
@@ -338,7 +351,7 @@
        check_counters_exact("counter case", expected_value);
        $display("counter case: %0d outcomes, %0d joins, %0d allocations, %0d direct, %0d intake stall cycles, %0d credit stall cycles",
                 counts.outcomes, model.joins, credits + model.allocs, model.directs, counts.intake_stall, hold + 1);
-@@ -2349,7 +2556,7 @@
+@@ -2349,7 +2569,7 @@
  
        // aging of every pool
        reg_write(REG_CLEAR, 32'h1);
@@ -347,7 +360,7 @@
        aging_sweep(12, 1'b0);
        aging_sweep(0, 1'b1);
        reg_read(REG_URGENT, value);
-@@ -2359,6 +2566,253 @@
+@@ -2359,6 +2579,253 @@
        check_counters("aging sweep");
  
        counter_case();
@@ -601,7 +614,7 @@
      endtask
  
      // registers and the AHB port
-@@ -2401,6 +2855,84 @@
+@@ -2401,6 +2868,84 @@
        tick(20);
      endtask
  
@@ -686,7 +699,7 @@
      task automatic test_ahb();
        logic [31:0] data;
        logic [31:0] value;
-@@ -2439,12 +2971,12 @@
+@@ -2439,12 +2984,12 @@
          expect_error(REG_AGE + 12'(offset), 1'b1, 32'h12, 3'b010, "alignment");
          expect_error(REG_PARAMS + 12'(offset), 1'b0, 32'h0, 3'b010, "alignment");
        end
@@ -701,7 +714,7 @@
        foreach (read_only[i]) begin
          expect_error(read_only[i], 1'b1, 32'hFFFF_FFFF, 3'b010, "read-only");
        end
-@@ -2519,12 +3051,13 @@
+@@ -2519,12 +3064,13 @@
          reg_expect(REG_OUTCOMES + 12'(4 * i), 32'h0, "counter after CLEAR");
        end
        reg_write(REG_CTRL, 32'h7);
@@ -716,17 +729,18 @@
  
        // ISSUE_EN 0 keeps pools live; INTAKE_EN 0 stops acceptance alone
        enables();
-@@ -2558,6 +3091,9 @@
+@@ -2558,6 +3104,10 @@
        int ids[$];
        longint warps_before;
        logic [31:0] expected_age;
 +      logic [31:0] value;
 +      logic [11:0] order[2];
 +      bit held;
++      longint read_start;
        build_hot_pcs(1);
        receiver(RX_LATE, 0, 3);
        traffic_stop = 1'b0;
-@@ -2659,11 +3195,81 @@
+@@ -2659,11 +3209,83 @@
        reg_expect(REG_AGE, AGE_LIMIT_RESET, "both resets: AGE");
        tick(300);
  
@@ -737,7 +751,9 @@
 +        value = 0;
 +        for (int i = 0; i < 40 && value == 0; i++) begin
 +          tick(50);
++          read_start = cycle;
 +          reg_read(REG_URGENT_HOLD, value);
++          hold_check_span("reset", value, read_start, cycle);
 +        end
 +        if (value == 0) begin
 +          fail("reset: URGENT_HOLD still 0 in traffic with AGE.LIMIT 1");
@@ -808,7 +824,7 @@
      endtask
  
      // memory test
-@@ -2877,6 +3483,55 @@
+@@ -2877,6 +3499,55 @@
        ready_model = 1'b0;
      endtask
  
@@ -864,7 +880,7 @@
      // every set filled to four pools of fresh pcs while no credit is left
      task automatic fill_pools();
        slot_t slot;
-@@ -2976,20 +3631,28 @@
+@@ -2976,20 +3647,28 @@
        int lowest_live;
        logic [31:0] direct_before;
        logic [31:0] direct_after;
@@ -896,7 +912,7 @@
        uniform_rate = (rate[0][0] < rate[0][1]) ? rate[0][0] : rate[0][1];
        divergent_rate = (rate[1][0] < rate[1][1]) ? rate[1][0] : rate[1][1];
  
-@@ -3009,6 +3672,23 @@
+@@ -3009,6 +3688,23 @@
                         direct_after - direct_before));
        end
        $display("throughput: issue run with at least %0d pools live, placements per cycle %0.3f", lowest_live, merge_rate);
@@ -920,7 +936,7 @@
        check_counters("throughput");
  
        $display("FIGURE uniform_merge_rate %0.3f", uniform_rate);
-@@ -3090,6 +3770,9 @@
+@@ -3090,6 +3786,9 @@
      task automatic read_params();
        logic [31:0] value;
        reg_read(REG_PARAMS, value);
@@ -930,7 +946,7 @@
        if (value[15:8] >= 16 && value[15:8] <= SETS_MAX && value[7:0] == 8'(WAYS * value[15:8]) && value[19:16] != 0) begin
          sets = value[15:8];
          pools = WAYS * sets;
-@@ -3099,6 +3782,7 @@
+@@ -3099,6 +3798,7 @@
        end
        model = new(sets);
        account = new(credits);
@@ -938,7 +954,7 @@
        $display("configuration: %0d sets, %0d pools, %0d credits", sets, pools, credits);
      endtask
  
-@@ -3145,6 +3829,7 @@
+@@ -3145,6 +3845,7 @@
      board = new();
      account = new(credits);
      model = new(sets);
