@@ -12,7 +12,10 @@ are in that plan and its layout script. G1 to G3 come from the review of the
 L1 and L2 come from the review of the low-power part's plan, RTL patch and
 threshold-voltage stage, after its first layout and before its sign-off run
 r18; that review found no skipped load that mattered, and each enable term
-that it removed in a copy of the RTL failed the bench.
+that it removed in a copy of the RTL failed the bench. T1 to T3 come from the
+review of the tests added after release 1.3 (the part's clock-enable test, the
+ECO's hand mutants, the counter-wrap test, the urgent-hold reference, the
+memory-test monitor and the mended own checks), before their closing run r20.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +245,42 @@ that it removed in a copy of the RTL failed the bench.
      - The stage never lowers setup at SS below +10 ps, the part's target, and
        the plan states the rule.
      - run r18 (``recover.log`` margins, sign-off ``slack``)
+   * - T1
+     - Four enable faults of the low-power part pass its clock-enable test and
+       the bench: every commit opening all 42 stage gates, every allocation
+       opening all 128 pool gates, node 42 also opened by pools 36 to 39, and
+       a stage's registers clocked by ``clk`` instead of their gated clock.
+       The test judged only idle windows, all pools live or one fixed sparse
+       set, and watched the gates' enable pins alone.
+     - medium
+     - The test adds 26 windows with a single commit and 32 with a single
+       allocation, in which only the named pool's gate may open outside ticks
+       and only its ancestors load, within the tree's depth; two sparse
+       windows whose live pools sit in every even and every odd group of
+       four; and a marker deposited into a closed stage node that must hold.
+       The four faults are in ``lowpower/faults/``.
+     - ``make lp-enable-faults`` (run r20)
+   * - T2
+     - The reset run read ``URGENT_HOLD`` in traffic without judging it, so a
+       counter that counts two for its 41st event, or stops at 40, passed
+       that run on release 1.1, the grade and the part.
+     - medium
+     - Each such read is judged against the stall cycles up to the first and
+       the last cycle of its transfer, since the ports do not show the cycle
+       that the counter is sampled in (about 12 counts wide). The count
+       stopped at 40 now fails the run; the double count stays inside the
+       span there and fails the random, credit, urgent, ahb and throughput
+       runs. Both are hand mutants of ``make eco-mutants``.
+     - ``make eco-mutants`` (run r20)
+   * - T3
+     - A bridge that reads bit 41 of one lane-record register file as bit 39
+       passes the memory-test monitor: the memory test writes only solid and
+       alternating backgrounds, in which the two bits always agree. The bist
+       run fails only later, on wrong traffic.
+     - low
+     - None: the memory test is frozen RTL. The fault stays as a listed miss
+       (``tb/faults/regfile_bridge_41_39.patch``).
+     - none (listed in the README)
 
 Four rules were added without a failing case. Each reset has a minimum width
 (eight ``clk`` and four ``hclk`` cycles), so the bridge always sees a core

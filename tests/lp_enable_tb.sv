@@ -26,6 +26,24 @@ module lp_enable_tb;
   localparam int SPARSE_POOLS = 5;
   localparam int SPARSE_TICKS = 16;
 
+  // sets filled in all four ways for the last two windows, one pool in every even group of four
+  // pools and then one in every odd group, so that every level-2 node has both neighbours live
+  // while it has no live pool itself
+  localparam int EVEN_SETS [4] = '{0, 8, 16, 24};
+  localparam int ODD_SETS [4] = '{4, 12, 20, 28};
+
+  // closed level-2 nodes that hold a marker in those windows, each the high child or a low child
+  // with a live sibling, so that its parent's pick does not see the marker
+  localparam int EVEN_MARKED = 43;
+  localparam int ODD_MARKED = 42;
+
+  localparam int EVENT_LEAD = 2;
+  localparam int EVENT_SETTLE = 12;
+
+  localparam int IDLE = 0;
+  localparam int COMMIT = 1;
+  localparam int ALLOCATION = 2;
+
   localparam int SETTLE_CYCLES = 2 * TICK_CYCLES;
   localparam int TIMEOUT_CYCLES = 20000;
 
@@ -192,11 +210,15 @@ module lp_enable_tb;
     br_valid = 1'b0;
   endtask
 
-  // idle windows are logged and judged afterwards, since the tick's phase comes from the port
+  // windows are logged and judged afterwards, since the tick's phase comes from the port
   // (br_ready falls two cycles after the tick in which the first pool turns urgent)
   logic             watching = 1'b0;
+  int               window_kind = IDLE;
   int               window_start;
+  int               window_accepted;
+  int               action_index;
   int               urgent_cycle = -1;
+  logic [29:0]      window_issues [$];
   logic [POOLS-1:0] pool_log [$];
   logic [1:63]      stage_log [$];
   logic [1:0]       entry_log [$];
@@ -208,14 +230,37 @@ module lp_enable_tb;
       stage_log.push_back(stage_gate);
       entry_log.push_back(entry_gate);
       if (!br_ready && urgent_cycle < 0) urgent_cycle = cycle;
-      if (iss_valid) report("issue in an idle window");
-      if (br_valid) report("outcome offered in an idle window");
+      if (iss_valid) begin
+        window_issues.push_back(iss_pc);
+        if (window_kind != COMMIT) report("issue in an idle window");
+      end
+      if (br_valid && window_kind != ALLOCATION) report("outcome offered in an idle window");
+      if (br_valid && br_ready) window_accepted++;
     end
   end
 
-  // in every tick period only live pools may load, and only in the tick cycle, and a stage
-  // register with a live pool below it at most once in the DEPTH cycles after it
   int tick_cycle = -1;
+
+  function automatic int phase(int at);
+    return ((at - tick_cycle) % TICK_CYCLES + TICK_CYCLES) % TICK_CYCLES;
+  endfunction
+
+  // register stages from a pool up to node n, the node's own included
+  function automatic int stages_to(int n);
+    int level;
+    level = 8 - $clog2(n + 1);
+    if (n == 1) return DEPTH;
+    return int'(level >= STAGE_LEVELS[0]) + int'(level >= STAGE_LEVELS[1]) + int'(level >= STAGE_LEVELS[2]);
+  endfunction
+
+  function automatic string kind_name(int kind);
+    return kind == COMMIT ? "commit" : kind == ALLOCATION ? "allocation" : "idle";
+  endfunction
+
+  // In every tick period only live pools may load, and only in the tick cycle, and a stage
+  // register with a live pool below it at most once in the DEPTH cycles after it. In a window
+  // with one commit or allocation the pool it names may load once more, and a stage register
+  // above that pool in the cycles from that load to the load's arrival at its own stage.
   int judged_from;
   int ticks;
   int pool_loads;
@@ -224,62 +269,121 @@ module lp_enable_tb;
   int entry_loads;
   int period_loads [1:63];
 
-  task automatic judge(logic [POOLS-1:0] live, int judged_ticks);
+  task automatic judge(logic [POOLS-1:0] live, int judged_ticks, int kind = IDLE, int event_pool = -1);
     int first;
+    int last;
     int offset;
-    first = ((tick_cycle - window_start) % TICK_CYCLES + TICK_CYCLES) % TICK_CYCLES;
+    int event_at;
+    int event_loads;
+    int event_bound;
+    int outside_loads;
+    int ancestors;
+    logic [POOLS-1:0] others;
+    logic [POOLS-1:0] single;
+
+    if (judged_ticks > 0) begin
+      first = ((tick_cycle - window_start) % TICK_CYCLES + TICK_CYCLES) % TICK_CYCLES;
+      last = first + judged_ticks * TICK_CYCLES;
+    end else begin
+      first = 0;
+      last = pool_log.size();
+    end
+    if (last > pool_log.size()) last = pool_log.size();
     judged_from = window_start + first;
+    single = '0;
+    if (event_pool >= 0) single[event_pool] = 1'b1;
+
+    // an allocated pool loads first for its allocation, a committed one last for its commit
+    event_at = -1;
+    for (int i = action_index; i < last && event_pool >= 0; i++) begin
+      if (pool_log[i][event_pool] && (event_at < 0 || kind == COMMIT)) event_at = i;
+    end
+
+    event_loads = 0;
+    outside_loads = 0;
     ticks = 0;
     pool_loads = 0;
     stage_loads = 0;
     root_loads = 0;
     entry_loads = 0;
-    for (int i = first; i < first + judged_ticks * TICK_CYCLES && i < pool_log.size(); i++) begin
+    for (int n = 1; n < 64; n++) period_loads[n] = 0;
+
+    for (int i = first; i < last; i++) begin
       when = window_start + i;
-      offset = (i - first) % TICK_CYCLES;
+      offset = phase(when);
       if (offset == 0) begin
         ticks++;
         for (int n = 1; n < 64; n++) period_loads[n] = 0;
       end
 
       pool_loads += $countones(pool_log[i]);
-      if (offset != 0 && pool_log[i] != '0) begin
-        report($sformatf("pools %h load %0d cycles after a tick", pool_log[i], offset));
-      end else if ((pool_log[i] & ~live) != '0) begin
-        report($sformatf("pools %h load but are not live", pool_log[i] & ~live));
+      if (offset != 0) outside_loads += $countones(pool_log[i]);
+      others = pool_log[i];
+      if (i == event_at) others[event_pool] = 1'b0;
+      if (offset != 0 && others != '0) begin
+        report($sformatf("pools %h load %0d cycles after a tick", others, offset));
+      end else if ((others & ~live) != '0) begin
+        report($sformatf("pools %h load but are not live", others & ~live));
       end
 
       for (int n = 1; n < 64; n++) begin
         if (stage_log[i][n]) begin
-          period_loads[n]++;
           if (n == 1) root_loads++;
           else stage_loads++;
           if (!is_stage(n)) begin
             report($sformatf("node %0d has no stage register", n));
+          end else if (event_at >= 0 && i >= event_at && i - event_at <= stages_to(n) && covers(n, single)) begin
+            event_loads++;
+          end else if (covers(n, live) && offset != 0 && offset <= DEPTH && period_loads[n] == 0) begin
+            period_loads[n]++;
           end else if (!covers(n, live)) begin
             report($sformatf("%s loads with no live pool below it", name_of(n)));
           end else if (offset == 0 || offset > DEPTH) begin
             report($sformatf("%s loads %0d cycles after a tick", name_of(n), offset));
-          end else if (period_loads[n] > 1) begin
-            report($sformatf("%s loads %0d times after one tick", name_of(n), period_loads[n]));
+          end else begin
+            report($sformatf("%s loads again %0d cycles after a tick", name_of(n), offset));
           end
         end
       end
 
       entry_loads += $countones(entry_log[i]);
-      if (entry_log[i] != '0) report($sformatf("intake entries %b load with no outcome offered", entry_log[i]));
+      if (entry_log[i] != '0 && kind != ALLOCATION) report($sformatf("intake entries %b load with no outcome offered", entry_log[i]));
     end
     when = -1;
 
-    if (ticks != judged_ticks) report($sformatf("%0d ticks judged, %0d expected", ticks, judged_ticks));
-    if (pool_loads > $countones(live) * ticks) report("more pool loads than live pools and ticks");
-    if (stage_loads > stage_nodes_over(live) * ticks) report("more stage loads than stage nodes over live pools and ticks");
-    if (root_loads > ticks) report("more candidate loads than ticks");
+    if (judged_ticks > 0 && ticks != judged_ticks) report($sformatf("%0d ticks judged, %0d expected", ticks, judged_ticks));
 
-    $display("lp-enable: window of %0d ticks from the tick in cycle %0d, %0d pools live under %0d of %0d stage nodes",
-             ticks, judged_from, $countones(live), stage_nodes_over(live), stage_nodes());
-    $display("lp-enable: loads pools %0d (bound %0d), stage nodes %0d (bound %0d), candidate %0d (bound %0d), intake entries %0d (bound 0)",
-             pool_loads, $countones(live) * ticks, stage_loads, stage_nodes_over(live) * ticks, root_loads, ticks, entry_loads);
+    if (kind == IDLE) begin
+      if (stage_loads > stage_nodes_over(live) * ticks) report("more stage loads than stage nodes over live pools and ticks");
+      if (root_loads > ticks) report("more candidate loads than ticks");
+      $display("lp-enable: window of %0d ticks from the tick in cycle %0d, %0d pools live under %0d of %0d stage nodes",
+               ticks, judged_from, $countones(live), stage_nodes_over(live), stage_nodes());
+      $display("lp-enable: loads pools %0d (bound %0d), stage nodes %0d (bound %0d), candidate %0d (bound %0d), intake entries %0d (bound 0)",
+               pool_loads, $countones(live) * ticks, stage_loads, stage_nodes_over(live) * ticks, root_loads, ticks, entry_loads);
+    end else begin
+      ancestors = 0;
+      event_bound = 0;
+      for (int n = 1; n < 64; n++) begin
+        if (is_stage(n) && covers(n, single)) begin
+          ancestors++;
+          event_bound += stages_to(n) + 1;
+        end
+      end
+      if (event_pool < 0) begin
+        report($sformatf("no pool known for the %s", kind_name(kind)));
+      end else if (event_at < 0) begin
+        report($sformatf("pool %0d never loads for its %s", event_pool, kind_name(kind)));
+      end else if (event_at + DEPTH >= last) begin
+        report($sformatf("window ends within %0d cycles of the %s of pool %0d", DEPTH, kind_name(kind), event_pool));
+      end
+      if (kind == ALLOCATION && entry_loads > window_accepted) begin
+        report($sformatf("%0d intake entry loads for %0d outcomes", entry_loads, window_accepted));
+      end
+      $display("lp-enable: %s of pool %0d in cycle %0d (%0d after a tick), %0d cycles, %0d ticks: pool loads outside ticks %0d (bound 1), loads above the pool %0d of %0d stage registers (bound %0d), intake entries %0d (bound %0d)",
+               kind_name(kind), event_pool, event_at < 0 ? -1 : window_start + event_at,
+               event_at < 0 ? -1 : phase(window_start + event_at), last - first, ticks, outside_loads, event_loads,
+               ancestors, event_bound, entry_loads, kind == ALLOCATION ? window_accepted : 0);
+    end
 
     pool_log.delete();
     stage_log.delete();
@@ -303,10 +407,125 @@ module lp_enable_tb;
   endtask
 
   bit issued_pc [logic [29:0]];
+  int pool_of_pc [logic [29:0]];
 
   always @(posedge clk) begin
     if (iss_valid) issued_pc[iss_pc] = 1'b1;
   end
+
+  // one commit or one allocation in a window of its own
+  task automatic event_window(int kind, logic [POOLS-1:0] live, logic [29:0] pc, int expected, output int pool);
+    window_kind = kind;
+    window_accepted = 0;
+    window_issues.delete();
+    watching = 1'b1;
+    repeat (EVENT_LEAD) @(negedge clk);
+    action_index = pool_log.size();
+    if (kind == COMMIT) return_credits(1);
+    else offer(pc, 6'(expected));
+    repeat (EVENT_SETTLE) @(negedge clk);
+    watching = 1'b0;
+    window_kind = IDLE;
+
+    pool = expected;
+    if (kind == COMMIT) begin
+      if (window_issues.size() != 1) report($sformatf("%0d issues for one returned credit", window_issues.size()));
+      else if (!pool_of_pc.exists(window_issues[0])) report($sformatf("issue of unknown PC %h", window_issues[0]));
+      else pool = pool_of_pc[window_issues[0]];
+    end else if (window_accepted != 1) begin
+      report($sformatf("%0d outcomes accepted for one offered", window_accepted));
+    end
+    if (pool >= 0) live[pool] = 1'b1;
+    judge(live, 0, kind, pool);
+  endtask
+
+  // marker deposit into a stage node's key register, RTL only
+  function automatic logic [wfu_pkg::KEY_W-1:0] stage_key(int n);
+    case (n)
+      42: return dut.u_selector.g_node[42].g_stage.key_q;
+      43: return dut.u_selector.g_node[43].g_stage.key_q;
+      default: return 'x;
+    endcase
+  endfunction
+
+  task automatic set_stage_key(int n, logic [wfu_pkg::KEY_W-1:0] value);
+    case (n)
+      42: dut.u_selector.g_node[42].g_stage.key_q = value;
+      43: dut.u_selector.g_node[43].g_stage.key_q = value;
+      default: report($sformatf("no deposit path to stage node %0d", n));
+    endcase
+  endtask
+
+  // Idle window with some pools live. A marked node must have no live pool below it, so it
+  // keeps a marker put into its key register two tick periods before the end, which a register
+  // on the free-running clock would lose at the next edge. The marker breaks the node's own
+  // skipped-load assertion, and the simulator turns off every assertion at once, so all of them
+  // are off until the marker is taken out again.
+  task automatic sparse_window(logic [POOLS-1:0] live, int marked);
+    logic [wfu_pkg::KEY_W-1:0] saved;
+    logic [wfu_pkg::KEY_W-1:0] marker;
+
+    watching = 1'b1;
+    if (marked > 0) begin
+      if (covers(marked, live)) report($sformatf("stage node %0d has a live pool below it", marked));
+      repeat ((SPARSE_TICKS - 1) * TICK_CYCLES) @(negedge clk);
+      saved = stage_key(marked);
+      marker = ~saved;
+      $assertoff;
+      set_stage_key(marked, marker);
+      #(CORE_HALF / 4);
+      if (stage_key(marked) !== marker) report($sformatf("marker %h not in stage node %0d", marker, marked));
+      repeat (2 * TICK_CYCLES) @(negedge clk);
+    end else begin
+      repeat ((SPARSE_TICKS + 1) * TICK_CYCLES) @(negedge clk);
+    end
+    watching = 1'b0;
+    if (marked > 0) begin
+      if (stage_key(marked) !== marker) begin
+        report($sformatf("stage node %0d holds %h instead of marker %h while closed", marked, stage_key(marked), marker));
+      end else begin
+        $display("lp-enable: stage node %0d kept marker %h for %0d cycles while closed", marked, marker, 2 * TICK_CYCLES);
+      end
+      set_stage_key(marked, saved);
+      $asserton;
+    end
+    if (tick_cycle >= 0) judge(live, SPARSE_TICKS);
+    $write("lp-enable: pools left");
+    for (int p = 0; p < POOLS; p++) if (live[p]) $write(" %0d", p);
+    $write("\n");
+  endtask
+
+  // every way of four sets, an allocation in a window each
+  task automatic fill_sets(int sets [4], ref logic [POOLS-1:0] live, ref logic [29:0] pc);
+    int expected;
+    int pool;
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        while (set_of(pc) != sets[k]) pc++;
+        expected = -1;
+        for (int way = WAYS - 1; way >= 0; way--) begin
+          if (!live[way * SETS + sets[k]]) expected = way * SETS + sets[k];
+        end
+        event_window(ALLOCATION, live, pc, expected, pool);
+        pool_of_pc[pc] = pool;
+        if (pool >= 0) live[pool] = 1'b1;
+        pc++;
+      end
+    end
+    if (dut.pool_live != live) report($sformatf("pools live %h, %h expected from the allocations", dut.pool_live, live));
+  endtask
+
+  // single commits until no pool is live
+  task automatic empty_pools(ref logic [POOLS-1:0] live);
+    int pool;
+    int left;
+    left = $countones(live);
+    for (int k = 0; k < left; k++) begin
+      event_window(COMMIT, live, '0, -1, pool);
+      if (pool >= 0) live[pool] = 1'b0;
+    end
+    if (dut.pool_live != live) report($sformatf("pools live %h, %h expected from the issues", dut.pool_live, live));
+  endtask
 
   initial begin
     int count [SETS];
@@ -365,6 +584,7 @@ module lp_enable_tb;
     end
 
     for (int i = 0; i < POOLS; i++) begin
+      pool_of_pc[fill_pc[i]] = fill_pool[i];
       offer(fill_pc[i], 6'(i));
     end
 
@@ -402,13 +622,17 @@ module lp_enable_tb;
     if ($countones(live) != SPARSE_POOLS) report($sformatf("%0d pools left, %0d expected", $countones(live), SPARSE_POOLS));
 
     // idle window with a few pools live
-    watching = 1'b1;
-    repeat ((SPARSE_TICKS + 1) * TICK_CYCLES) @(negedge clk);
-    watching = 1'b0;
-    if (tick_cycle >= 0) judge(live, SPARSE_TICKS);
-    $write("lp-enable: pools left");
-    for (int p = 0; p < POOLS; p++) if (live[p]) $write(" %0d", p);
-    $write("\n");
+    sparse_window(live, 0);
+
+    // pools in every even group, then in every odd group, each set up and emptied by single
+    // allocations and commits
+    empty_pools(live);
+    pc = 30'h0400000;
+    fill_sets(EVEN_SETS, live, pc);
+    sparse_window(live, EVEN_MARKED);
+    empty_pools(live);
+    fill_sets(ODD_SETS, live, pc);
+    sparse_window(live, ODD_MARKED);
 
     if (issued != CREDITS + returned) report($sformatf("%0d warps issued for %0d credits", issued, CREDITS + returned));
     if (entry_writes > accepted) report($sformatf("%0d intake entry loads for %0d outcomes", entry_writes, accepted));
@@ -416,7 +640,7 @@ module lp_enable_tb;
              accepted, entry_writes, issued, returned);
 
     if (errors == 0) begin
-      $display("PASS lp-enable: no load without a live pool below or outside the %0d cycles after each tick", DEPTH);
+      $display("PASS lp-enable: no load without a live pool below or outside the %0d cycles after each tick, commit or allocation", DEPTH);
       $finish;
     end else begin
       $display("FAIL lp-enable: %0d errors", errors);
