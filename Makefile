@@ -411,7 +411,7 @@ TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants bench-faults lp-enabl
 # The four sign-off runs go side by side, SIGNOFF_THREADS each, and the own checks follow one
 # configuration at a time.
 SIGNOFF_THREADS ?= 4
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG)
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG)
 
 .PHONY: signoff signoff-run
 signoff: gds views eco-synth eco-gds eco-views grade-views lp-views
@@ -449,7 +449,7 @@ signoff: gds views eco-synth eco-gds eco-views grade-views lp-views
 	  results="$${results}$${item%%/*} $${item#*/} $$result"$$'\n'; \
 	done; \
 	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD); do \
-	  grep '^SIGNOFF ' $$build/logs/signoff.log || echo "no sign-off verdict in $$build/logs/signoff.log"; \
+	  grep '^SIGNOFF ' $$build/logs/signoff.log || { echo "no sign-off verdict in $$build/logs/signoff.log"; failed=$$((failed + 1)); }; \
 	done; \
 	printf '%s' "$$results"; \
 	[ $$failed -eq 0 ]
