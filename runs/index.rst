@@ -247,3 +247,15 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 49,343
      - 7,141
+   * - `r20 <r20_test_debts.rst>`_
+     - d91ff21
+     - clean rebuild of all four builds with the tests beside the bench,
+       SIGNOFF PASS for all four, release runs, hand-off; DEF and GDS
+       byte-equal to r19
+     - +29 (part)
+     - 0
+     - +9
+     - -
+     - 0
+     - 49,343
+     - 7,141
