@@ -40,6 +40,15 @@ built = "build/wfu_lp/views/wfu_*.lib"
 committed = "views/lowpower/wfu_*.sdc"
 built = "build/wfu_lp/views/wfu_*.sdc"
 
+# The part's clock-enable test, which sees the clock gates by their instance names, so that it
+# builds on the flattened copy of the mutant run; the test and its two builds are described in
+# tests/lp_enable.mk. A stage load that nothing uses changes no output, so only this bench
+# catches an enable forced on.
+[[extra_bench]]
+top = "lp_enable_tb"
+files = ["build/wfu_lp/src/tb/wfu_fault_pkg.sv", "build/wfu_lp/src/tb/macros/fakeregfile_32x46.sv", "build/wfu_lp/src/tb/macros/fakeregfile_128x64.sv", "tests/lp_enable_tb.sv"]
+plusargs = ["+test=lp_enable"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

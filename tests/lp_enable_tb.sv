@@ -1,7 +1,113 @@
 `timescale 1ns/1ps
 
-// reaches into the RTL hierarchy for the clock-gate enables, so it runs on the RTL only and
-// never on a netlist
+// Clock-enable test of the low-power part. It sees the clock gates through a probe bound to the
+// clock-gate cell, which finds its gate by its own instance name, so the same test builds on the
+// part's RTL and on a flattened copy of it whose instance names keep the RTL's path (the
+// sign-off's mutant and coverage runs build the extra bench that way). With LP_ENABLE_RTL
+// defined it also reaches into the RTL hierarchy: the pools' live flags and a marker deposited
+// into a closed stage node's key register. Those parts build on the RTL only.
+
+// open clock gates, by enable or test enable, as the bound probes see them
+package lp_gate_pkg;
+
+  localparam int POOLS = 128;
+  localparam int NODES = 64;
+  localparam int ENTRIES = 2;
+
+  logic [POOLS-1:0]   pool_gate = '0;
+  logic [1:NODES-1]   stage_gate = '0;
+  logic [ENTRIES-1:0] entry_gate = '0;
+
+  // probes found for each gate, so that a gate that no probe finds fails the test
+  int pool_probes [POOLS];
+  int stage_probes [1:NODES-1];
+  int entry_probes [ENTRIES];
+  int other_probes;
+
+  // decimal index in brackets after a text in a name, or -1 when the text is not there
+  function automatic int index_after(string name, string text);
+    int value;
+    int digits;
+    for (int i = 0; i + text.len() <= name.len(); i++) begin
+      if (name.substr(i, i + text.len() - 1) == text) begin
+        value = 0;
+        digits = 0;
+        for (int j = i + text.len(); j < name.len() && name[j] >= "0" && name[j] <= "9"; j++) begin
+          value = value * 10 + int'(name[j] - "0");
+          digits++;
+        end
+        return digits > 0 ? value : -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit has(string name, string text);
+    for (int i = 0; i + text.len() <= name.len(); i++) begin
+      if (name.substr(i, i + text.len() - 1) == text) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+endpackage
+
+// bound into every clock-gate cell; kind 1 is a pool, 2 a stage node or the candidate register
+// (node 1), 3 an intake entry, 0 any other gate
+module lp_gate_probe (
+  input logic ENA,
+  input logic SE
+);
+
+  int kind = -1;
+  int index = -1;
+
+  task automatic update();
+    case (kind)
+      1: lp_gate_pkg::pool_gate[index] = ENA | SE;
+      2: lp_gate_pkg::stage_gate[index] = ENA | SE;
+      3: lp_gate_pkg::entry_gate[index] = ENA | SE;
+      default: ;
+    endcase
+  endtask
+
+  initial begin
+    string name;
+    int n;
+    name = $sformatf("%m");
+    kind = 0;
+    if (lp_gate_pkg::has(name, "u_selector.u_root_clock_gate.")) begin
+      kind = 2;
+      index = 1;
+    end else begin
+      n = lp_gate_pkg::index_after(name, "u_selector.g_node[");
+      if (n >= 2 && n < lp_gate_pkg::NODES) begin
+        kind = 2;
+        index = n;
+      end
+      n = lp_gate_pkg::index_after(name, "u_pool_array.g_pool[");
+      if (n >= 0 && n < lp_gate_pkg::POOLS) begin
+        kind = 1;
+        index = n;
+      end
+      n = lp_gate_pkg::index_after(name, "u_intake.g_entry[");
+      if (n >= 0 && n < lp_gate_pkg::ENTRIES) begin
+        kind = 3;
+        index = n;
+      end
+    end
+    case (kind)
+      1: lp_gate_pkg::pool_probes[index]++;
+      2: lp_gate_pkg::stage_probes[index]++;
+      3: lp_gate_pkg::entry_probes[index]++;
+      default: lp_gate_pkg::other_probes++;
+    endcase
+    update();
+  end
+
+  always @(ENA or SE) update();
+
+endmodule
+
 module lp_enable_tb;
 
   localparam realtime CORE_HALF = 0.5555;
@@ -106,29 +212,17 @@ module lp_enable_tb;
   always #(FABRIC_HALF) hclk = !hclk;
 
   // open clock gates, by enable or test enable
+  bind ICGx4_ASAP7_75t_L lp_gate_probe u_lp_gate_probe (.ENA(ENA), .SE(SE));
+
   logic [POOLS-1:0] pool_gate;
   logic [1:63]      stage_gate;
   logic [1:0]       entry_gate;
 
-  for (genvar p = 0; p < POOLS; p++) begin : g_pool_probe
-    assign pool_gate[p] = dut.u_pool_array.g_pool[p].u_gate.enable | dut.u_pool_array.g_pool[p].u_gate.test_enable;
-  end
+  assign pool_gate = lp_gate_pkg::pool_gate;
+  assign entry_gate = lp_gate_pkg::entry_gate;
 
   for (genvar n = 1; n < 64; n++) begin : g_stage_probe
-    localparam int LEVEL = 8 - $clog2(n + 1);
-
-    if (n == 1) begin : g_root
-      assign stage_gate[n] = dut.u_selector.u_root_clock_gate.enable | dut.u_selector.u_root_clock_gate.test_enable;
-    end else if (LEVEL == STAGE_LEVELS[0] || LEVEL == STAGE_LEVELS[1] || LEVEL == STAGE_LEVELS[2]) begin : g_node
-      assign stage_gate[n] = dut.u_selector.g_node[n].g_stage.u_clock_gate.enable
-                            | dut.u_selector.g_node[n].g_stage.u_clock_gate.test_enable;
-    end else begin : g_none
-      assign stage_gate[n] = 1'b0;
-    end
-  end
-
-  for (genvar e = 0; e < 2; e++) begin : g_entry_probe
-    assign entry_gate[e] = dut.u_intake.g_entry[e].u_clock_gate.enable | dut.u_intake.g_entry[e].u_clock_gate.test_enable;
+    assign stage_gate[n] = lp_gate_pkg::stage_gate[n];
   end
 
   function automatic bit is_stage(int n);
@@ -440,6 +534,9 @@ module lp_enable_tb;
   endtask
 
   // marker deposit into a stage node's key register, RTL only
+`ifdef LP_ENABLE_RTL
+  localparam bit RTL_PATHS = 1'b1;
+
   function automatic logic [wfu_pkg::KEY_W-1:0] stage_key(int n);
     case (n)
       42: return dut.u_selector.g_node[42].g_stage.key_q;
@@ -456,17 +553,37 @@ module lp_enable_tb;
     endcase
   endtask
 
+  function automatic logic [POOLS-1:0] pools_live();
+    return dut.pool_live;
+  endfunction
+`else
+  localparam bit RTL_PATHS = 1'b0;
+
+  function automatic logic [wfu_pkg::KEY_W-1:0] stage_key(int n);
+    return 'x;
+  endfunction
+
+  task automatic set_stage_key(int n, logic [wfu_pkg::KEY_W-1:0] value);
+    report($sformatf("no deposit path to stage node %0d without the RTL's hierarchy", n));
+  endtask
+
+  function automatic logic [POOLS-1:0] pools_live();
+    return 'x;
+  endfunction
+`endif
+
   // Idle window with some pools live. A marked node must have no live pool below it, so it
   // keeps a marker put into its key register two tick periods before the end, which a register
   // on the free-running clock would lose at the next edge. The marker breaks the node's own
   // skipped-load assertion, and the simulator turns off every assertion at once, so all of them
-  // are off until the marker is taken out again.
+  // are off until the marker is taken out again. Without the RTL's hierarchy no marker is put in,
+  // and the window is judged by the gates alone.
   task automatic sparse_window(logic [POOLS-1:0] live, int marked);
     logic [wfu_pkg::KEY_W-1:0] saved;
     logic [wfu_pkg::KEY_W-1:0] marker;
 
     watching = 1'b1;
-    if (marked > 0) begin
+    if (marked > 0 && RTL_PATHS) begin
       if (covers(marked, live)) report($sformatf("stage node %0d has a live pool below it", marked));
       repeat ((SPARSE_TICKS - 1) * TICK_CYCLES) @(negedge clk);
       saved = stage_key(marked);
@@ -480,7 +597,7 @@ module lp_enable_tb;
       repeat ((SPARSE_TICKS + 1) * TICK_CYCLES) @(negedge clk);
     end
     watching = 1'b0;
-    if (marked > 0) begin
+    if (marked > 0 && RTL_PATHS) begin
       if (stage_key(marked) !== marker) begin
         report($sformatf("stage node %0d holds %h instead of marker %h while closed", marked, stage_key(marked), marker));
       end else begin
@@ -512,7 +629,7 @@ module lp_enable_tb;
         pc++;
       end
     end
-    if (dut.pool_live != live) report($sformatf("pools live %h, %h expected from the allocations", dut.pool_live, live));
+    if (RTL_PATHS && pools_live() != live) report($sformatf("pools live %h, %h expected from the allocations", pools_live(), live));
   endtask
 
   // single commits until no pool is live
@@ -524,7 +641,7 @@ module lp_enable_tb;
       event_window(COMMIT, live, '0, -1, pool);
       if (pool >= 0) live[pool] = 1'b0;
     end
-    if (dut.pool_live != live) report($sformatf("pools live %h, %h expected from the issues", dut.pool_live, live));
+    if (RTL_PATHS && pools_live() != live) report($sformatf("pools live %h, %h expected from the issues", pools_live(), live));
   endtask
 
   initial begin
@@ -544,6 +661,27 @@ module lp_enable_tb;
     wait (cycle >= RESET_CYCLES);
     @(negedge clk);
     rst_n = 1'b1;
+
+    // every gate of a pool, a stage node, the candidate register and an intake entry has
+    // exactly one probe, and no node without a stage register has one
+    for (int p = 0; p < POOLS; p++) begin
+      if (lp_gate_pkg::pool_probes[p] != 1) report($sformatf("%0d probes on the gate of pool %0d", lp_gate_pkg::pool_probes[p], p));
+    end
+    for (int n = 1; n < 64; n++) begin
+      if (lp_gate_pkg::stage_probes[n] != int'(is_stage(n))) begin
+        report($sformatf("%0d probes on the gate of node %0d", lp_gate_pkg::stage_probes[n], n));
+      end
+    end
+    for (int e = 0; e < 2; e++) begin
+      if (lp_gate_pkg::entry_probes[e] != 1) report($sformatf("%0d probes on the gate of intake entry %0d", lp_gate_pkg::entry_probes[e], e));
+    end
+    if (RTL_PATHS) begin
+      $display("lp-enable: probes on %0d pool, %0d stage and candidate, %0d intake entry and %0d other clock gates, with the RTL's hierarchy",
+               POOLS, stage_nodes() + 1, 2, lp_gate_pkg::other_probes);
+    end else begin
+      $display("lp-enable: probes on %0d pool, %0d stage and candidate, %0d intake entry and %0d other clock gates, by instance names only",
+               POOLS, stage_nodes() + 1, 2, lp_gate_pkg::other_probes);
+    end
 
     // spend every credit on pools in distinct sets
     for (int s = 0; s < SETS; s++) count[s] = 0;
@@ -590,7 +728,7 @@ module lp_enable_tb;
 
     repeat (SETTLE_CYCLES) @(negedge clk);
     if (accepted != CREDITS + POOLS) report($sformatf("%0d outcomes accepted, %0d offered", accepted, CREDITS + POOLS));
-    if (dut.pool_live != '1) report($sformatf("pools not live before the idle window: %h", ~dut.pool_live));
+    if (RTL_PATHS && pools_live() != '1) report($sformatf("pools not live before the idle window: %h", ~pools_live()));
     if (!br_ready) report("br_ready low before the idle window");
 
     // idle window with every pool live, one period longer than judged
@@ -615,7 +753,7 @@ module lp_enable_tb;
     for (int i = 0; i < POOLS; i++) begin
       if (!issued_pc.exists(fill_pc[i])) live[fill_pool[i]] = 1'b1;
     end
-    if (dut.pool_live != live) report($sformatf("pools live %h, %h expected from the issues", dut.pool_live, live));
+    if (RTL_PATHS && pools_live() != live) report($sformatf("pools live %h, %h expected from the issues", pools_live(), live));
     for (int k = 0; k < SPARSE_POOLS; k++) begin
       if (!live[SPARSE_LIVE[k]]) report($sformatf("pool %0d issued, expected to stay live", SPARSE_LIVE[k]));
     end
@@ -641,9 +779,11 @@ module lp_enable_tb;
 
     if (errors == 0) begin
       $display("PASS lp-enable: no load without a live pool below or outside the %0d cycles after each tick, commit or allocation", DEPTH);
+      $display("BENCH PASS");
       $finish;
     end else begin
       $display("FAIL lp-enable: %0d errors", errors);
+      $display("BENCH FAIL");
       $fatal(1, "lp-enable failed");
     end
   end
@@ -651,6 +791,7 @@ module lp_enable_tb;
   initial begin
     wait (cycle >= TIMEOUT_CYCLES);
     $display("FAIL lp-enable: time-out after %0d cycles", cycle);
+    $display("BENCH FAIL");
     $fatal(1, "lp-enable timed out");
   end
 
