@@ -259,3 +259,15 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 49,343
      - 7,141
+   * - `r21 <r21_lp_enable_bench.rst>`_
+     - 414f520
+     - clean rebuild of all four builds with the part's clock-enable test as
+       an extra bench, SIGNOFF PASS for all four with every mutant drawn
+       caught, release runs, hand-off; DEF and GDS byte-equal to r19
+     - +29 (part)
+     - 0
+     - +9
+     - -
+     - 0
+     - 49,343
+     - 7,141
