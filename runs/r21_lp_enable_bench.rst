@@ -164,3 +164,10 @@ byte-equal to run r19's:
 ``checks/gds_compare.py`` was not run: run r19's GDS files are not kept on
 this machine, only their checksums, and equal checksums already mean equal
 bytes.
+
+CI
+--
+
+``.ci/run`` on commit 693f419 from a fresh clone with an empty ``HOME``:
+passed in 450 s (8 steps passed, 0 failed; the part's coverage and mutants,
+now with the extra bench, in the ``mutants`` step of 215 s).
