@@ -3,7 +3,7 @@
 # LP_ENABLE_RTL it also reaches into the RTL hierarchy (live flags, a marker in a closed stage
 # node), so that build runs on the part's RTL only; built without it, it needs only the
 # instance names, and the sign-off's mutant and coverage runs of the part use it so as an extra
-# bench. lp-enable runs both builds on the part's RTL, lp-enable-faults the first on each fault.
+# bench. lp-enable runs both builds on the part's RTL, lp-enable-faults both on each fault.
 LP_ENABLE_WORK ?= build/lp_enable
 LP_ENABLE_BENCH := tests/lp_enable_tb.sv
 LP_ENABLE_FAULTS := $(sort $(wildcard $(LP_DIR)/faults/*.patch))
@@ -26,14 +26,13 @@ endef
 
 .PHONY: lp-enable lp-enable-faults
 lp-enable: lp-sources
-	@$(call lp_enable_run,$(LP_SRC),$(LP_ENABLE_WORK)/clean,$(LP_ENABLE_RTL_FLAGS))
-	@grep '^lp-enable' $(LP_ENABLE_WORK)/clean/run.log || true
-	@grep '^PASS lp-enable' $(LP_ENABLE_WORK)/clean/run.log \
-	  || { tail -20 $(LP_ENABLE_WORK)/clean/run.log; echo "lp-enable: no pass line in $(LP_ENABLE_WORK)/clean/run.log"; exit 1; }
-	@$(call lp_enable_run,$(LP_SRC),$(LP_ENABLE_WORK)/names)
-	@grep '^lp-enable' $(LP_ENABLE_WORK)/names/run.log || true
-	@grep '^PASS lp-enable' $(LP_ENABLE_WORK)/names/run.log \
-	  || { tail -20 $(LP_ENABLE_WORK)/names/run.log; echo "lp-enable: no pass line in $(LP_ENABLE_WORK)/names/run.log"; exit 1; }
+	@for build in clean names; do \
+	  if [ $$build = clean ]; then flags="$(LP_ENABLE_RTL_FLAGS)"; else flags=; fi; \
+	  $(call lp_enable_run,$(LP_SRC),$(LP_ENABLE_WORK)/$$build,$$flags); \
+	  log=$(LP_ENABLE_WORK)/$$build/run.log; \
+	  grep '^lp-enable' $$log; \
+	  grep '^PASS lp-enable' $$log || { tail -20 $$log; echo "lp-enable: no pass line in $$log"; exit 1; }; \
+	done
 
 # Every fault must fail the RTL build, and every fault but those listed below must also fail
 # the build by instance names. That build has no assertions, as the mutant run reads the RTL

@@ -24,29 +24,23 @@ package lp_gate_pkg;
   int entry_probes [ENTRIES];
   int other_probes;
 
-  // decimal index in brackets after a text in a name, or -1 when the text is not there
-  function automatic int index_after(string name, string text);
-    int value;
-    int digits;
+  // position just after the first text in a name, or -1 when the text is not there
+  function automatic int after(string name, string text);
     for (int i = 0; i + text.len() <= name.len(); i++) begin
-      if (name.substr(i, i + text.len() - 1) == text) begin
-        value = 0;
-        digits = 0;
-        for (int j = i + text.len(); j < name.len() && name[j] >= "0" && name[j] <= "9"; j++) begin
-          value = value * 10 + int'(name[j] - "0");
-          digits++;
-        end
-        return digits > 0 ? value : -1;
-      end
+      if (name.substr(i, i + text.len() - 1) == text) return i + text.len();
     end
     return -1;
   endfunction
 
-  function automatic bit has(string name, string text);
-    for (int i = 0; i + text.len() <= name.len(); i++) begin
-      if (name.substr(i, i + text.len() - 1) == text) return 1'b1;
-    end
-    return 1'b0;
+  // decimal index after a text in a name, or -1 when the text or the digits are not there
+  function automatic int index_after(string name, string text);
+    int value;
+    int j;
+    j = after(name, text);
+    if (j < 0 || j >= name.len() || name[j] < "0" || name[j] > "9") return -1;
+    value = 0;
+    for (; j < name.len() && name[j] >= "0" && name[j] <= "9"; j++) value = value * 10 + int'(name[j] - "0");
+    return value;
   endfunction
 
 endpackage
@@ -75,7 +69,7 @@ module lp_gate_probe (
     int n;
     name = $sformatf("%m");
     kind = 0;
-    if (lp_gate_pkg::has(name, "u_selector.u_root_clock_gate.")) begin
+    if (lp_gate_pkg::after(name, "u_selector.u_root_clock_gate.") >= 0) begin
       kind = 2;
       index = 1;
     end else begin
@@ -219,11 +213,8 @@ module lp_enable_tb;
   logic [1:0]       entry_gate;
 
   assign pool_gate = lp_gate_pkg::pool_gate;
+  assign stage_gate = lp_gate_pkg::stage_gate;
   assign entry_gate = lp_gate_pkg::entry_gate;
-
-  for (genvar n = 1; n < 64; n++) begin : g_stage_probe
-    assign stage_gate[n] = lp_gate_pkg::stage_gate[n];
-  end
 
   function automatic bit is_stage(int n);
     int level;
@@ -651,6 +642,7 @@ module lp_enable_tb;
     logic [POOLS-1:0] live;
     int filled;
     logic [29:0] pc;
+    string build_kind;
 
     // both resets, asserted by an edge so that the core reset acts before the first clock
     #0.1;
@@ -675,13 +667,12 @@ module lp_enable_tb;
     for (int e = 0; e < 2; e++) begin
       if (lp_gate_pkg::entry_probes[e] != 1) report($sformatf("%0d probes on the gate of intake entry %0d", lp_gate_pkg::entry_probes[e], e));
     end
-    if (RTL_PATHS) begin
-      $display("lp-enable: probes on %0d pool, %0d stage and candidate, %0d intake entry and %0d other clock gates, with the RTL's hierarchy",
-               POOLS, stage_nodes() + 1, 2, lp_gate_pkg::other_probes);
-    end else begin
-      $display("lp-enable: probes on %0d pool, %0d stage and candidate, %0d intake entry and %0d other clock gates, by instance names only",
-               POOLS, stage_nodes() + 1, 2, lp_gate_pkg::other_probes);
-    end
+    // literals of unequal length in a ?: would be padded, so the string is set in branches
+    if (RTL_PATHS) build_kind = "with the RTL's hierarchy";
+    else build_kind = "by instance names only";
+    $display("lp-enable: probes on %0d pool, %0d stage and candidate, %0d intake entry and %0d other clock gates, %s",
+             lp_gate_pkg::pool_probes.sum(), lp_gate_pkg::stage_probes.sum(), lp_gate_pkg::entry_probes.sum(),
+             lp_gate_pkg::other_probes, build_kind);
 
     // spend every credit on pools in distinct sets
     for (int s = 0; s < SETS; s++) count[s] = 0;
