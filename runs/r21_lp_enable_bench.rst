@@ -165,6 +165,27 @@ byte-equal to run r19's:
 this machine, only their checksums, and equal checksums already mean equal
 bytes.
 
+After the run
+-------------
+
+Commit 3ba679e simplified the test's probe (one substring search, no copy
+loop), made its probe line print the probes found, and added the fault
+``intake_block_renamed`` (intake entries in a generate block of another
+name). It changes no bound, window or assertion. On 3ba679e, in the working
+build rather than a fresh clone:
+
+- ``make lp-enable``: both builds pass, and their logs equal this run's but
+  for the line number of ``$finish``.
+- ``make lp-enable-faults``: the twelve faults above give the same verdicts
+  in both builds; ``intake_block_renamed``, run alone, is caught in both:
+  ``lp-enable: cycle 16: 0 probes on the gate of intake entry 0``.
+- ``signoff run signoff/wfu_lp.toml --only coverage,mutants``: 30 of 30 and
+  20 of 20 mutants caught, mutants 7 and 28 by the extra bench, coverage
+  99.132% of lines and 98.238% of branches.
+
+The whole ``make signoff`` was not run again on 3ba679e; the layout and the
+sign-off's other checks do not read the test.
+
 CI
 --
 
