@@ -192,3 +192,5 @@ CI
 ``.ci/run`` on commit 693f419 from a fresh clone with an empty ``HOME``:
 passed in 450 s (8 steps passed, 0 failed; the part's coverage and mutants,
 now with the extra bench, in the ``mutants`` step of 215 s).
+Again on commit f0dd779, after the reruns above: passed in 501 s (8 steps
+passed, 0 failed).
