@@ -472,6 +472,45 @@ share is the budget that the part itself sets.
      - 51.041
      - 6.750
 
+Compact part
+------------
+
+The compact part is the low-power part in a slot of its own, 143.64 x 97.2 um
+(13,962 um2, 15.8% below 16,575 um2), for chips that place many shader cores.
+Its function, register map, constraints, port budgets, reset and clock limits
+are the low-power part's, so the chip's timing budgets stay as they are. Its
+core is 139.32 x 92.88 um, 2,580 sites by 344 rows, 2.16 um inside the die on
+every side. The LEF abstract and the Liberty and SDC views are committed in
+``views/compact/``.
+
+Each edge carries the same pins as in release 1.1 and in the same order, so a
+chip that routed to the earlier slot meets the same sequence. Only the
+spacing differs, since the edges are shorter and the floorplan places the
+pins for the new outline before they take release 1.1's order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Edge
+     - Pins
+     - Contents, in order
+   * - north
+     - 134
+     - branch intake (``br_*``) with ``rst_n`` and ``clk`` at the centre
+   * - south
+     - 256
+     - issue port: lanes 0 to 31 west to east, each lane's mask bit and warp
+       slot together, with ``iss_pc``, ``iss_valid`` and ``iss_credit`` at
+       the centre
+   * - west
+     - 122
+     - AHB, ``hclk``, ``hresetn``, ``test_mode`` and scan
+
+The bump map is the block's own 50 um array, alternating VDD and VSS, as for
+release 1.1, and lies in ``signoff/wfu_compact_bumps.toml``. The power grid is
+that of release 1.1 on the smaller core.
+
 Estimates
 ---------
 

@@ -1042,3 +1042,137 @@ RTL change is made for power alone. Each added enable carries an assertion
 that a load which it skips would have written the value already held, and the
 testbench's runs check those assertions.
 
+
+Compact part
+------------
+
+The compact part is the low-power part in an outline at least 15% smaller,
+for chips that place many shader cores and want every later fix of the block
+to be possible in metal alone. It holds the low-power part's function, speed
+and power, pays for its spare cells out of recovered area, and has a slot and
+an abstract of its own. The low-power part, the 1.0 GHz grade and releases
+1.0 and 1.1 stay as released. The targets below are set against the
+low-power part's final database (release 1.3, run r19, measured again in run
+r21).
+
+.. list-table:: Targets of the compact part
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Compact part
+     - Low-power part
+   * - function
+     - the low-power part exactly, cycle for cycle at the ports: register
+       map, selector lag, commit-to-port latency, merge rate 1.0 (uniform and
+       divergent) and issue rate 1.0 per cycle
+     - release 1.1
+   * - ``clk`` at SS, 0.63 V, 100 C
+     - 1.111 ns, setup slack at least +10 ps in both modes by the sign-off's
+       extraction; hold met at every corner
+     - 1.111 ns, +28.7 ps
+   * - uncertainties, derates and port budgets
+     - unchanged
+     - 33 ps setup and 8 ps hold, 5% derates
+   * - die area
+     - at most 14,089 um2 (15% below the low-power part's)
+     - 16,575 um2 (156.6 x 105.84 um)
+   * - core
+     - a 1.5:1 rectangle long east-west, in groups of eight rows
+     - 152.28 x 101.52 um
+   * - pins
+     - branch intake north, issue port south, AHB and test west, ``clk`` at
+       north centre, each edge's pins in release 1.1's order; an abstract of
+       its own
+     - release 1.1's abstract
+   * - placed standard-cell area (``cell_area_um2``), spare cells included
+     - at most 7,141.3 um2
+     - 7,141.3 um2
+   * - standard-cell power of the virus run
+     - at most 7.974 mW
+     - 7.974 mW
+   * - standard-cell power of the typical run (``+test=random +seed=1``,
+       whole run)
+     - at most 5.081 mW
+     - 5.081 mW
+   * - ``power_mw``, ``leakage_power_mw``, ``macro_power_mw``
+     - at most 59.947 mW, at most 1.078 mW, at least 51.08 mW
+     - 59.054, 1.0695 and 51.080 mW
+   * - ``clk`` insertion and skew, over every register and register-file
+       clock pin, at SS, TT and FF
+     - at most 350 ps and 80 ps
+     - the same
+   * - SLVT share of cells; cells; scan
+     - at most 25%; about 50,000; full scan in 16 chains
+     - the same
+   * - static IR drop at 1.25 times the virus power
+     - at most 3% a rail, on the routed part with extracted parasitics, with
+       its own bump map and a hot-spot record, and the drop shown by region
+     - 1.82% (sign-off figure at 1.0 times)
+   * - spare cells
+     - at least 1% of the placed cells, no standard-cell site farther than
+       25 um (Manhattan) from a group
+     - none
+
+The standard-cell power figures are measured as for the low-power part: the
+sign-off's ``power_mw`` less its ``macro_power_mw``, in the virus window of
+the sign-off's run and over the whole typical run. The register files' power
+is a placeholder and counts toward nothing.
+
+Spare cells
+~~~~~~~~~~~
+
+Each spare group can build one counter bit, one compare bit and one 2:1
+multiplexer bit without drawing on another group. A counter bit is the flop
+with an XOR of four NAND gates, a compare bit an XNOR of four NOR gates, and a
+multiplexer bit the AND-OR gate with an inverter for the select.
+
+.. list-table:: Contents of a spare group
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_L`` (scan flop)
+     - 1
+     - counter or pipeline bit
+   * - ``NAND2xp5_ASAP7_75t_L``
+     - 6
+     - XOR, enables, any two-level logic
+   * - ``NOR2xp33_ASAP7_75t_L``
+     - 6
+     - XNOR, clears
+   * - ``INVx1_ASAP7_75t_L``
+     - 3
+     - select and polarity
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 2:1 multiplexer
+   * - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - gated load or set
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - repeater or hold delay
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     - ties of the group's inputs
+
+The spares are LVT, the flavour of the flops and of the cells that repair
+uses. A later fix lands on a path that may hold as little as +10 ps at SS, and
+an RVT gate there would cost several picoseconds a stage more, while SLVT
+would raise leakage for cells that are idle nearly always. By the library's
+LVT leakage at TT a group leaks about 12 nW (2.6 nW of it in the flop), so the
+30 groups add 0.36 uW, under 1% of the standard cells' leakage.
+
+Every spare input is tied low through one of the group's two tie cells, and
+every output is left open. The gates and tie cells are ``dont_touch``, so that
+repair neither sizes nor removes them. The flop is left free, because the
+clock tree builder stops on a ``dont_touch`` register. Spare flops are on no
+scan chain. A metal-only fix that uses one connects its clock pin to the
+nearest leaf net of the ``clk`` tree, takes its reset from the functional
+logic through a spare NOR gate (the library's scan flops have no
+asynchronous reset), and either leaves it off the chains or breaks the
+nearest chain between two flops and routes the scan input and output through
+it, with its scan enable on the ``scan_en`` net.
