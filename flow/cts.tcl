@@ -187,6 +187,11 @@ global_connect
 detailed_placement
 check_placement
 
+# scan chains regrouped by leaf net, where the part asks for it
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "1"} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+}
+
 estimate_parasitics -placement
 report_clock_sinks clk {ss tt ff}
 report_clock_sinks hclk {ss tt ff}

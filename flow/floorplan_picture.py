@@ -21,6 +21,7 @@ PORT_GROUPS = (
 
 MACRO_FILL = "#f4d7a8"
 MACRO_EDGE = "#7a4a10"
+SPARE_EDGE = "#c2185b"
 PIN_EDGE = "#000000"
 
 # orientation of a placed instance as a matrix on its own frame
@@ -184,7 +185,7 @@ def port_group(name):
     raise PictureError(f"port {name} belongs to no group")
 
 
-def draw(die, components, ports, sizes, pins, width, out, source):
+def draw(die, components, ports, sizes, pins, width, out, source, spares=None):
     try:
         import matplotlib
         import numpy
@@ -275,6 +276,23 @@ def draw(die, components, ports, sizes, pins, width, out, source):
             axes.text(*middle, f"{label.group(1)} {label.group(2)}", rotation=90, ha="center", va="center", fontsize=6,
                       color=MACRO_EDGE, zorder=3)
 
+    # spare groups as outlines around their cells
+    groups = {}
+    if spares:
+        for name, cell, x, y, orient in components:
+            match = re.match(spares, name)
+            if not match:
+                continue
+            box = place_rect((0, 0, sizes[cell][0], sizes[cell][1]), sizes[cell], x, y, orient)
+            old = groups.get(match.group(1), box)
+            groups[match.group(1)] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+        if not groups:
+            raise PictureError(f"no instance matches {spares}")
+    for box in groups.values():
+        pad = 0.8
+        axes.add_patch(Rectangle((box[0] - pad, box[1] - pad), box[2] - box[0] + 2 * pad, box[3] - box[1] + 2 * pad,
+                                 fill=False, edgecolor=SPARE_EDGE, linewidth=1.0, antialiased=False, zorder=4))
+
     # ports as ticks outward from the die edge, clocks and resets longer and on top
     for name, x0, y0, x1, y1 in sorted(ports, key=lambda port: port_group(port[0])):
         group = port_group(name)
@@ -298,6 +316,8 @@ def draw(die, components, ports, sizes, pins, width, out, source):
     handles.append(Patch(facecolor=MACRO_FILL, edgecolor=MACRO_EDGE, label="register file"))
     handles.append(Patch(facecolor=PIN_EDGE, label="its pin edge (M4)"))
     handles.append(Patch(facecolor=greys[-2], label="cell density"))
+    if groups:
+        handles.append(Patch(facecolor="none", edgecolor=SPARE_EDGE, label="spare group"))
     figure.legend(handles=handles, loc="lower center", ncol=4, fontsize=7, frameon=False, handlelength=1.4,
                   columnspacing=1.0, handletextpad=0.4, borderaxespad=0.2)
 
@@ -329,12 +349,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF file, repeated or space-separated")
     parser.add_argument("--width", type=int, default=480, help="picture width in pixels")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", help="pattern of spare instance names, its first group the group number")
     args = parser.parse_args()
 
     try:
         sizes, pins = read_lef([path for item in args.lef for path in item.split()])
         die, components, ports = read_def(args.def_file)
-        (width, height), macros, count = draw(die, components, ports, sizes, pins, args.width, args.out, args.def_file)
+        (width, height), macros, count = draw(die, components, ports, sizes, pins, args.width, args.out, args.def_file,
+                                              args.spares)
     except (PictureError, OSError, ValueError) as error:
         print(f"FAIL floorplan picture: {error}")
         return 1

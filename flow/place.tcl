@@ -164,6 +164,11 @@ foreach inst [$block getInsts] {
   if {[regexp {^(input|output)} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
+# spare cells, where the part asks for them
+if {[info exists ::env(SPARE_COLUMNS)] && $::env(SPARE_COLUMNS) ne ""} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # repair and legalization
 # The half-density strips at the macro pins have served global placement. They are removed
 # before legalization, since the taps and end caps inside them count as misplaced there.

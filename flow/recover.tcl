@@ -100,7 +100,8 @@ while {[llength $nets]} {
 puts "recover: [dict size $clock_cells] cells drive clock pins and are kept"
 
 # candidates
-# Physical cells, tie cells, the port buffers and the clock cells keep their masters. A cell
+# Physical cells, tie cells, the port buffers, the clock cells and the spare cells, whose
+# flavour is the one that a later fix needs, keep their masters. A cell
 # is a candidate where the rvt twin has a timing view.
 # The kit's rvt FF view of the XOR, XNOR and half-adder cells is of a later issue, with a
 # non-unate arc beside the conditional ones that the SS and TT views lack. The timer drops that
@@ -121,6 +122,7 @@ foreach inst [$block getInsts] {
   if {![regexp {_ASAP7_75t_(L|SL)$} $master -> flavour]} continue
   if {[regexp {^(FILLER|DECAP|TAPCELL|TIE)} $master]} continue
   if {[regexp {^(input|output)[0-9]+$} $name]} continue
+  if {[string match spare_* $name]} continue
   if {[dict exists $clock_cells $name] || [$inst isDoNotTouch]} continue
   if {[twin $master R] eq ""} continue
   dict set candidates $name $flavour
