@@ -68,11 +68,19 @@ $(BUILD)/keys/synth: FORCE
 $(BUILD)/keys/floorplan: $(BUILD)/synth.v FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(FLOORPLAN_EXTRA),UTILIZATION=$(UTILIZATION) ASPECT_RATIO=$(ASPECT_RATIO) CORE=$(CORE_WIDTH)x$(CORE_HEIGHT) $(TOOL_SETTINGS))
 
+# spare groups on a grid over the core, for a part that asks for them
+SPARE_COLUMNS ?=
+SPARE_ROWS ?=
+SPARE_KEY := $(if $(SPARE_COLUMNS),SPARES=$(SPARE_COLUMNS)x$(SPARE_ROWS))
+
 $(BUILD)/keys/place: $(BUILD)/floorplan.odb FORCE
-	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/place.tcl,PLACE_DENSITY=$(PLACE_DENSITY) $(TOOL_SETTINGS))
+	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/place.tcl $(if $(SPARE_COLUMNS),flow/spares.tcl),PLACE_DENSITY=$(PLACE_DENSITY) $(SPARE_KEY) $(TOOL_SETTINGS))
+
+# scan chains regrouped by the tree's leaf nets after the tree is built, for a part that asks
+SCAN_REORDER ?=
 
 $(BUILD)/keys/cts: $(BUILD)/place.odb FORCE
-	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/cts.tcl,THREADS=$(BACKEND_THREADS) CTS_ARGS=$(CTS_ARGS) $(TOOL_SETTINGS))
+	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/cts.tcl $(if $(filter 1,$(SCAN_REORDER)),flow/scan_order.tcl),THREADS=$(BACKEND_THREADS) CTS_ARGS=$(CTS_ARGS) $(if $(filter 1,$(SCAN_REORDER)),SCAN_REORDER=1) $(TOOL_SETTINGS))
 
 $(BUILD)/keys/route: $(BUILD)/cts.odb FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/route.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
@@ -120,13 +128,14 @@ $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(BUILD)/keys/floorplan
 $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/keys/place
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	FLOORPLAN_DB=$(BUILD)/floorplan.odb SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
+	SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) \
 	STAGE_DB=$(BUILD)/place.odb STAGE_DEF=$(BUILD)/place.def STAGE_REPORTS=$(BUILD)/reports \
 	$(LAYOUT) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || { tail -20 $(BUILD)/logs/place.log; exit 1; }
 
 # clock trees and repair at both corners
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/keys/cts
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	PLACE_DB=$(BUILD)/place.odb SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) CTS_ARGS="$(CTS_ARGS)" \
+	PLACE_DB=$(BUILD)/place.odb SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) CTS_ARGS="$(CTS_ARGS)" SCAN_REORDER=$(SCAN_REORDER) \
 	STAGE_DB=$(BUILD)/cts.odb STAGE_DEF=$(BUILD)/cts.def STAGE_REPORTS=$(BUILD)/reports \
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
 
@@ -275,31 +284,33 @@ equiv: $(BUILD)/place.odb
 	SETS=$(SETS) $(EQUIVALENCE) $(EQUIV_NETLIST) $(BUILD)/synth_stages $(BUILD)/equiv
 
 # sign-off runs of ci
-# Release 1.0, the ECO of release 1.1, the 1.0 GHz grade and the low-power part are judged side
-# by side, each in a run of its own.
-CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz $(DESIGN)_lp
+# Release 1.0, the ECO of release 1.1, the 1.0 GHz grade, the low-power part and the compact
+# part are judged side by side, each in a run of its own. The compact part's RTL and bench are
+# the low-power part's, so its coverage and mutants are left to make signoff.
+CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz $(DESIGN)_lp $(DESIGN)_compact
+CI_MUTANT_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz $(DESIGN)_lp
 
 define ci_runs
 mkdir -p build
-for config in $(CI_CONFIGS); do \
+for config in $(3); do \
   signoff run signoff/$$config.toml -j $(THREADS) --only $(1) --out build/signoff-$(2)-$$config \
     > build/signoff-$(2)-$$config.log 2>&1 & \
 done; \
 wait; \
 failed=0; \
-for config in $(CI_CONFIGS); do \
+for config in $(3); do \
   grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' build/signoff-$(2)-$$config.log || tail -20 build/signoff-$(2)-$$config.log; \
   python3 checks/signoff_result.py build/signoff-$(2)-$$config/report.json PARTIAL PASS || failed=1; \
 done; \
 [ $$failed -eq 0 ]
 endef
 
-sources: eco-sources grade-sources lp-sources
-	@$(call ci_runs,lock$(comma)design$(comma)bench,ci)
+sources: eco-sources grade-sources lp-sources compact-sources
+	@$(call ci_runs,lock$(comma)design$(comma)bench,ci,$(CI_CONFIGS))
 
 # coverage joins the mutants from rtl freeze on
 mutants: eco-sources grade-sources lp-sources
-	@$(call ci_runs,coverage$(comma)mutants,mutants)
+	@$(call ci_runs,coverage$(comma)mutants,mutants,$(CI_MUTANT_CONFIGS))
 
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place.def
@@ -397,8 +408,9 @@ floorplan-routed: $(BUILD)/final.def
 .PHONY: floorplan-routed
 
 # whole sign-off and the own checks on the routed design of each release
-# Release 1.0 is the design that the flow builds, release 1.1 the ECO on its database, and the
-# 1.0 GHz grade and the low-power part the release 1.1 function built again from patched copies.
+# Release 1.0 is the design that the flow builds, release 1.1 the ECO on its database, the
+# 1.0 GHz grade and the low-power part the release 1.1 function built again from patched copies,
+# and the compact part the low-power part in its own outline.
 # Every step runs even after one fails, so that one run lists all the misses. The sign-off
 # step passes on its command's exit code alone.
 SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check liberty-latency ir-list paths floorplan-routed
@@ -408,20 +420,21 @@ SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 # tests outside the sign-off's bench, run after the checks of each build
 TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants bench-faults lp-enable lp-enable-faults
 
-# The four sign-off runs go side by side, SIGNOFF_THREADS each, and the own checks follow one
+# The five sign-off runs go side by side, SIGNOFF_THREADS each, and the own checks follow one
 # configuration at a time.
-SIGNOFF_THREADS ?= 4
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG)
+SIGNOFF_THREADS ?= 3
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG) $(COMPACT_CONFIG)
 
 .PHONY: signoff signoff-run
-signoff: gds views eco-synth eco-gds eco-views grade-views lp-views
+signoff: gds views eco-synth eco-gds eco-views grade-views lp-views compact-views
 	@failed=0; results=; \
 	level_of() { \
 	  case $$1 in \
 	    $(DESIGN)) build=$(BUILD); level="BUILD=$(BUILD)";; \
 	    $(DESIGN)_eco1) build=$(ECO_BUILD); level="$(ECO_LEVEL)";; \
 	    $(GRADE_CONFIG)) build=$(GRADE_BUILD); level="$(GRADE_LEVEL)";; \
-	    *) build=$(LP_BUILD); level="$(LP_LEVEL)";; \
+	    $(LP_CONFIG)) build=$(LP_BUILD); level="$(LP_LEVEL)";; \
+	    *) build=$(COMPACT_BUILD); level="$(COMPACT_LEVEL)";; \
 	  esac; \
 	}; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -444,11 +457,11 @@ signoff: gds views eco-synth eco-gds eco-views grade-views lp-views
 	  done; \
 	done; \
 	for item in $(ECO_CHECKS:%=$(DESIGN)_eco1/%) $(GRADE_CHECKS:%=$(GRADE_CONFIG)/%) $(LP_CHECKS:%=$(LP_CONFIG)/%) \
-	  $(TEST_CHECKS:%=tests/%); do \
+	  $(COMPACT_CHECKS:%=$(COMPACT_CONFIG)/%) $(TEST_CHECKS:%=tests/%); do \
 	  if $(MAKE) --no-print-directory $${item#*/}; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
 	  results="$${results}$${item%%/*} $${item#*/} $$result"$$'\n'; \
 	done; \
-	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD); do \
+	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(COMPACT_BUILD); do \
 	  grep '^SIGNOFF ' $$build/logs/signoff.log || { echo "no sign-off verdict in $$build/logs/signoff.log"; failed=$$((failed + 1)); }; \
 	done; \
 	printf '%s' "$$results"; \
@@ -469,6 +482,9 @@ include grade.mk
 
 # low-power part of release 1.3
 include lp.mk
+
+# compact part of release 1.4
+include compact.mk
 
 # tests outside the sign-off's bench: hand mutants, counter wrap, the part's clock enables
 include tests/mutants.mk

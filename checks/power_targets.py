@@ -54,12 +54,12 @@ def figures(folder):
 
 def main():
     ap = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    ap.add_argument("--reference", required=True, help="release 1.1's virus run")
+    ap.add_argument("--reference", required=True, help="the reference's virus run")
     ap.add_argument("--part", required=True, help="the part's virus run")
-    ap.add_argument("--reference-typical", required=True, help="release 1.1's typical run")
+    ap.add_argument("--reference-typical", required=True, help="the reference's typical run")
     ap.add_argument("--part-typical", required=True, help="the part's typical run")
     ap.add_argument("--saving", type=float, required=True, help="least saving of standard-cell power, %%")
-    ap.add_argument("--leakage-saving", type=float, required=True, help="least saving of standard-cell leakage, %%")
+    ap.add_argument("--leakage-saving", type=float, help="least saving of standard-cell leakage, %%; without it the leakage is shown only")
     args = ap.parse_args()
 
     ref, part = figures(args.reference), figures(args.part)
@@ -71,9 +71,12 @@ def main():
         ("standard-cell leakage, virus", ref["cell_leakage"], part["cell_leakage"], args.leakage_saving),
     ]
     failed = 0
-    print("target\trelease 1.1 mW\tpart mW\tsaving %\tleast %\tresult")
+    print("target\treference mW\tpart mW\tsaving %\tleast %\tresult")
     for name, before, after, least in rows:
         saving = 100.0 * (before - after) / before
+        if least is None:
+            print(f"{name}\t{before:.3f}\t{after:.3f}\t{saving:.1f}\t-\tshown only")
+            continue
         ok = saving >= least
         failed += not ok
         print(f"{name}\t{before:.3f}\t{after:.3f}\t{saving:.1f}\t{least:.0f}\t{'pass' if ok else 'FAIL'}")
@@ -81,7 +84,7 @@ def main():
     failed += not macro_ok
     print(f"register files, virus\t{ref['macro']:.3f}\t{part['macro']:.3f}\t-\t-\t{'pass' if macro_ok else 'FAIL'}")
     if failed:
-        sys.exit(f"power targets: FAIL {failed} of {len(rows) + 1} targets unmet")
+        sys.exit(f"power targets: FAIL {failed} targets unmet")
     print("power targets: PASS")
 
 

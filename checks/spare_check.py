@@ -344,7 +344,7 @@ class SpareCheck:
                 outputs = [pin for pin, (direction, _) in self.masters[self.d["components"][name]["master"]]["pins"].items()
                            if direction == "OUTPUT"]
                 nets = [net for pin in outputs for net in self.pin_net.get((name, pin), [])]
-                wanted = "spare_g%02d_%s" % (number, role)
+                wanted = "spare_g%02d_low%s" % (number, role[-1])
                 if nets != [wanted]:
                     self.fail("groups", "%s drives %s, not %s" % (name, ", ".join(nets) or "no net", wanted))
         if "groups" not in self.problems:
@@ -377,7 +377,7 @@ class SpareCheck:
                 shown = ", ".join("%s/%s" % pair for pair in drivers) or "nothing"
                 self.fail("tied inputs", "%s/%s is on %s, driven by %s, not by one tie cell alone" % (name, pin, net, shown))
                 continue
-            wanted = "spare_g%02d_%s" % (number, ROLES[role][1])
+            wanted = "spare_g%02d_low%s" % (number, ROLES[role][1][-1])
             if net != wanted:
                 self.fail("tied inputs", "%s/%s is on %s, not %s" % (name, pin, net, wanted))
         if not count:

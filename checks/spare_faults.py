@@ -44,7 +44,7 @@ def without_group(lines, group):
     lines, cells = drop_statements(lines, "COMPONENTS", re.compile(re.escape(prefix) + r"\w+"))
     if not cells:
         raise FaultError("the DEF has no cells of group %02d" % group)
-    lines, nets = drop_statements(lines, "NETS", re.compile(re.escape(prefix) + r"tie[01]"))
+    lines, nets = drop_statements(lines, "NETS", re.compile(re.escape(prefix) + r"low[01]"))
     if nets != 2:
         raise FaultError("the DEF has %d tie nets of group %02d, not 2" % (nets, group))
 
@@ -56,7 +56,7 @@ def without_group(lines, group):
 
 
 def with_floating_input(lines, group):
-    net = "spare_g%02d_tie0" % group
+    net = "spare_g%02d_low0" % group
     pin = re.compile(r"\(\s*spare_g%02d_nand0\s+A\s*\)\s?" % group)
     start, end = section_bounds(lines, "NETS")
     inside = False
@@ -95,7 +95,7 @@ def main():
         print("spare faults: %s" % error)
         return 1
     print("%s: group %02d removed (%d cells and its tie nets)" % (missing_path, args.group, cells))
-    print("%s: spare_g%02d_nand0 A taken off spare_g%02d_tie0" % (floating_path, args.group, args.group))
+    print("%s: spare_g%02d_nand0 A taken off spare_g%02d_low0" % (floating_path, args.group, args.group))
     return 0
 
 

@@ -1,0 +1,108 @@
+# compact part: the low-power part's function, speed and power in an outline 15% smaller,
+# with spare cells for metal-only fixes
+# The part's sources are the low-power part's patched copy with the part's own patches, if
+# any (compact/plan.rst says why). The copy is built from synthesis to GDS by the generic
+# rules above, on an outline of its own whose edges keep the pin order of release 1.1's
+# abstract, with spare groups placed after the first placement.
+COMPACT_DIR := compact
+COMPACT_CONFIG := $(DESIGN)_compact
+COMPACT_BUILD := build/$(COMPACT_CONFIG)
+COMPACT_SRC := $(COMPACT_BUILD)/src
+COMPACT_PATCHES := $(sort $(wildcard $(COMPACT_DIR)/*.patch))
+
+# core of 2,580 sites by 43 groups of eight rows (die 143.64 x 97.2 um with the 2.16 um margin)
+COMPACT_CORE_WIDTH := 139.32
+COMPACT_CORE_HEIGHT := 92.88
+
+# spare groups on a grid of 6 x 5 points, about 23 x 19 um apart
+COMPACT_SPARE_COLUMNS := 6
+COMPACT_SPARE_ROWS := 5
+
+COMPACT_SETTINGS := DESIGN_JSON=$(COMPACT_SRC)/design.json SDC_DIR=constraints \
+  CORE_WIDTH=$(COMPACT_CORE_WIDTH) CORE_HEIGHT=$(COMPACT_CORE_HEIGHT) FLOORPLAN_SCRIPT=flow/floorplan_order.tcl \
+  PIN_ABSTRACT=views/$(DESIGN).lef VT_RECOVERY=1 SPARE_COLUMNS=$(COMPACT_SPARE_COLUMNS) SPARE_ROWS=$(COMPACT_SPARE_ROWS) \
+  SCAN_REORDER=1
+COMPACT_LEVEL := BUILD=$(COMPACT_BUILD) $(COMPACT_SETTINGS) SIGNOFF_CONFIG=$(COMPACT_CONFIG)
+
+# The part's folder is only ever built with the part's settings.
+ifeq ($(BUILD),$(COMPACT_BUILD))
+COMPACT_GIVEN := DESIGN_JSON=$(DESIGN_JSON) SDC_DIR=$(SDC_DIR) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
+  FLOORPLAN_SCRIPT=$(FLOORPLAN_SCRIPT) PIN_ABSTRACT=$(PIN_ABSTRACT) VT_RECOVERY=$(VT_RECOVERY) \
+  SPARE_COLUMNS=$(SPARE_COLUMNS) SPARE_ROWS=$(SPARE_ROWS) SCAN_REORDER=$(SCAN_REORDER)
+ifneq ($(strip $(COMPACT_GIVEN)),$(strip $(COMPACT_SETTINGS)))
+$(error $(COMPACT_BUILD) takes only the part's settings: $(strip $(COMPACT_SETTINGS)))
+endif
+endif
+
+# checks of the part alone, which make signoff runs after the sign-offs
+COMPACT_CHECKS := compact-equiv compact-power compact-spares
+
+ifneq ($(BUILD),$(COMPACT_BUILD))
+.PHONY: compact-sources compact compact-gds compact-views compact-equiv compact-views-commit
+
+compact-sources: $(COMPACT_SRC)/design.json
+
+$(COMPACT_BUILD)/keys/compact_sources: FORCE
+	@$(call content_key,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES))
+
+# patched copy of the sources: the ECO's patches, the low-power part's, then the part's own
+$(COMPACT_SRC)/design.json: $(COMPACT_BUILD)/keys/compact_sources
+	$(call patched_copy,$(COMPACT_SRC),$(ECO_SOURCES),$(ECO_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES))
+
+# routed database, merged layout and views of the part
+compact: compact-gds
+compact-gds: compact-sources
+	$(MAKE) --no-print-directory gds $(COMPACT_LEVEL)
+
+compact-views: compact-gds
+	$(MAKE) --no-print-directory views $(COMPACT_LEVEL)
+
+# final netlist of the part against the part's RTL
+compact-equiv: EQUIV_DESIGN = $(COMPACT_SRC)/design.json
+compact-equiv: compact-gds
+	SETS=$(SETS) $(EQUIVALENCE) $(COMPACT_BUILD)/final.v $(COMPACT_BUILD)/synth_stages $(COMPACT_BUILD)/equiv
+
+# committed views of the part, its own abstract among them
+COMPACT_COMMITTED_VIEWS := $(addprefix views/compact/$(DESIGN),.lef _func.sdc _shift.sdc $(VIEW_CORNERS:%=_%.lib))
+
+compact-views-commit: $(COMPACT_COMMITTED_VIEWS)
+
+$(COMPACT_COMMITTED_VIEWS): views/compact/%: $(COMPACT_BUILD)/views/% FORCE
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+# power targets against the low-power part
+# The typical run measures the part with the configuration of the low-power part's, whose
+# typical run make signoff has made before; the virus figures are those of the two sign-off
+# runs. Standard-cell power may not rise, and its leakage is shown beside the sign-off's goal
+# on the whole block's.
+.PHONY: compact-typical compact-power
+compact-typical: compact-gds
+	mkdir -p build
+	signoff run signoff/$(DESIGN)_power_typical.toml -j $(THREADS) -D build=$(COMPACT_BUILD) --only power \
+	  --out build/signoff-typical-$(COMPACT_CONFIG) > build/signoff-typical-$(COMPACT_CONFIG).log 2>&1
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF) |^figures' build/signoff-typical-$(COMPACT_CONFIG).log \
+	  || tail -20 build/signoff-typical-$(COMPACT_CONFIG).log
+	python3 checks/signoff_result.py build/signoff-typical-$(COMPACT_CONFIG)/report.json PARTIAL
+
+compact-power: compact-typical
+	python3 checks/power_targets.py --reference build/signoff/$(LP_CONFIG) --part build/signoff/$(COMPACT_CONFIG) \
+	  --reference-typical build/signoff-typical-$(LP_CONFIG) --part-typical build/signoff-typical-$(COMPACT_CONFIG) \
+	  --saving 0
+
+# spare cells of the final database, and the two faulted copies that the check must fail
+.PHONY: compact-spares
+compact-spares: compact-gds
+	$(MAKE) --no-print-directory spare-check-faults SPARE_DEF=$(COMPACT_BUILD)/final.def SPARE_OUT=$(COMPACT_BUILD)/spare
+
+# floorplan picture of the part, spare groups marked
+.PHONY: compact-picture
+compact-picture: runs/r23_compact_floorplan.png
+
+runs/r23_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_picture.py
+	python3 flow/floorplan_picture.py --def $(COMPACT_BUILD)/final.def \
+	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --spares 'spare_g(\d+)_' --out $@
+
+endif
+
+include checks/spare.mk
