@@ -395,9 +395,12 @@ LATENCY_LIBS := $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 liberty-latency:
 	python3 checks/liberty_latency.py $(LATENCY_LIBS) --insertion $(CHECKS)/clock.log --ports
 
+# a part may ask for a table of the drop by region as well, as COLUMNSxROWS
+IR_REGIONS ?=
+
 ir-list:
 	python3 checks/ir_list.py --run $(IR_RUN) --supply $(IR_SUPPLY) --scale $(IR_SCALE) --limit $(IR_PCT) --out $(CHECKS)/ir \
-	  --def $(BUILD)/final.def --netlist $(BUILD)/final.v
+	  --def $(BUILD)/final.def --netlist $(BUILD)/final.v $(if $(IR_REGIONS),--regions $(IR_REGIONS))
 
 .PHONY: scan-sim fourstate slvt clock-check liberty-latency ir-list
 

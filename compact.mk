@@ -22,7 +22,7 @@ COMPACT_SETTINGS := DESIGN_JSON=$(COMPACT_SRC)/design.json SDC_DIR=constraints \
   CORE_WIDTH=$(COMPACT_CORE_WIDTH) CORE_HEIGHT=$(COMPACT_CORE_HEIGHT) FLOORPLAN_SCRIPT=flow/floorplan_order.tcl \
   PIN_ABSTRACT=views/$(DESIGN).lef VT_RECOVERY=1 SPARE_COLUMNS=$(COMPACT_SPARE_COLUMNS) SPARE_ROWS=$(COMPACT_SPARE_ROWS) \
   SCAN_REORDER=1
-COMPACT_LEVEL := BUILD=$(COMPACT_BUILD) $(COMPACT_SETTINGS) SIGNOFF_CONFIG=$(COMPACT_CONFIG)
+COMPACT_LEVEL := BUILD=$(COMPACT_BUILD) $(COMPACT_SETTINGS) SIGNOFF_CONFIG=$(COMPACT_CONFIG) IR_REGIONS=4x3
 
 # The part's folder is only ever built with the part's settings.
 ifeq ($(BUILD),$(COMPACT_BUILD))
@@ -102,6 +102,32 @@ compact-picture: runs/r23_compact_floorplan.png
 runs/r23_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(COMPACT_BUILD)/final.def \
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --spares 'spare_g(\d+)_' --out $@
+
+# hand-off of release 1.4: the low-power part as the 900 MHz part in the slot of release 1.1,
+# the 1.0 GHz grade, and the compact part in its own slot, each in a folder of its own with its
+# manifest, and the release's manifest over the three
+# The IR lists are taken again from the sign-off run that is handed over, which may be a
+# release run made after make signoff.
+HANDOFF_ROOT := build/handoff
+HANDOFF_GRADES := 900mhz 1ghz compact
+LP_HOTSPOTS := runs/r18_lp_ir_hot_spots.rst
+COMPACT_HOTSPOTS := runs/r23_compact_ir_hot_spots.rst
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_ROOT)
+	$(MAKE) --no-print-directory ir-list $(LP_LEVEL) IR_RUN=build/signoff/$(LP_CONFIG)
+	$(MAKE) --no-print-directory handoff-folder $(LP_LEVEL) HANDOFF=$(HANDOFF_ROOT)/900mhz \
+	  HANDOFF_RUN=build/signoff/$(LP_CONFIG) HANDOFF_RELEASE=1.4 HANDOFF_HOTSPOTS=$(LP_HOTSPOTS)
+	$(MAKE) --no-print-directory ir-list $(GRADE_LEVEL) IR_RUN=build/signoff/$(GRADE_CONFIG)
+	$(MAKE) --no-print-directory handoff-folder $(GRADE_LEVEL) HANDOFF=$(HANDOFF_ROOT)/1ghz \
+	  HANDOFF_RUN=build/signoff/$(GRADE_CONFIG) HANDOFF_RELEASE=1.4 HANDOFF_HOTSPOTS=$(GRADE_HOTSPOTS)
+	$(MAKE) --no-print-directory ir-list $(COMPACT_LEVEL) IR_RUN=build/signoff/$(COMPACT_CONFIG)
+	$(MAKE) --no-print-directory handoff-folder $(COMPACT_LEVEL) HANDOFF=$(HANDOFF_ROOT)/compact \
+	  HANDOFF_RUN=build/signoff/$(COMPACT_CONFIG) HANDOFF_RELEASE=1.4 HANDOFF_HOTSPOTS=$(COMPACT_HOTSPOTS) \
+	  HANDOFF_BUMPS=signoff/$(COMPACT_CONFIG)_bumps.toml
+	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --release 1.4 --out $(HANDOFF_ROOT)/MANIFEST.tsv \
+	  $(HANDOFF_GRADES)
 
 endif
 

@@ -9,7 +9,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_REPORTS := setup hold max_slew max_capacitance max_fanout
 HANDOFF_CLOCKS := clk hclk
-HANDOFF_BUMPS := signoff/$(DESIGN)_bumps.toml
+HANDOFF_BUMPS ?= signoff/$(DESIGN)_bumps.toml
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_HOTSPOTS ?= runs/r06_ir_hot_spots.rst
 

@@ -96,24 +96,4 @@ runs/r18_lp_floorplan.png: $(LP_BUILD)/final.def flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(LP_BUILD)/final.def \
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --out $@
 
-# hand-off of release 1.3: the low-power part as the 900 MHz part and the 1.0 GHz grade, each in
-# a folder of its own with its manifest, and the release's manifest over both
-# The IR lists are taken again from the sign-off run that is handed over, which may be a
-# release run made after make signoff.
-HANDOFF_ROOT := build/handoff
-HANDOFF_GRADES := 900mhz 1ghz
-LP_HOTSPOTS := runs/r18_lp_ir_hot_spots.rst
-
-.PHONY: handoff
-handoff:
-	rm -rf $(HANDOFF_ROOT)
-	$(MAKE) --no-print-directory ir-list $(LP_LEVEL) IR_RUN=build/signoff/$(LP_CONFIG)
-	$(MAKE) --no-print-directory handoff-folder $(LP_LEVEL) HANDOFF=$(HANDOFF_ROOT)/900mhz \
-	  HANDOFF_RUN=build/signoff/$(LP_CONFIG) HANDOFF_RELEASE=1.3 HANDOFF_HOTSPOTS=$(LP_HOTSPOTS)
-	$(MAKE) --no-print-directory ir-list $(GRADE_LEVEL) IR_RUN=build/signoff/$(GRADE_CONFIG)
-	$(MAKE) --no-print-directory handoff-folder $(GRADE_LEVEL) HANDOFF=$(HANDOFF_ROOT)/1ghz \
-	  HANDOFF_RUN=build/signoff/$(GRADE_CONFIG) HANDOFF_RELEASE=1.3 HANDOFF_HOTSPOTS=$(GRADE_HOTSPOTS)
-	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --release 1.3 --out $(HANDOFF_ROOT)/MANIFEST.tsv \
-	  $(HANDOFF_GRADES)
-
 endif

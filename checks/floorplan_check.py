@@ -433,8 +433,15 @@ class Floorplan:
         self.report("routing layers", not problems, "; ".join(problems[:5]) if problems else
                     "signals %s, %s carry power only" % (signal, " and ".join(sorted(power_only))))
 
+    # A spare flop has its clock on a tie cell and belongs to no chain until a fix uses it.
+    def is_spare_flop(self, flop):
+        net = self.pin_net.get((flop, "CLK"))
+        source = self.driver(net) if net is not None else None
+        return source is not None and source[0] != "PIN" and self.d["components"][source[0]]["master"].startswith("TIE")
+
     def check_chains(self, expected):
-        flops = sorted(n for n, c in self.d["components"].items() if "SI" in self.masters[c["master"]]["pins"])
+        flops = sorted(n for n, c in self.d["components"].items()
+                       if "SI" in self.masters[c["master"]]["pins"] and not self.is_spare_flop(n))
         if not flops:
             self.report("scan chains", False, "no scan flops in the design")
             return

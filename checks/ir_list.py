@@ -116,6 +116,39 @@ def draw(path, rail, worst, supply, scale, limit):
     plot.close(figure)
 
 
+# worst and mean drop at the limit's power multiple in each tile, south-west tile first
+def write_regions(path, rail, worst, args):
+    try:
+        columns, rows = (int(part) for part in args.regions.lower().split("x"))
+    except ValueError:
+        raise CheckError(f"--regions {args.regions} is not COLUMNSxROWS")
+    xs = [entry[1] for entry in worst.values()]
+    ys = [entry[2] for entry in worst.values()]
+    x0, y0 = min(xs), min(ys)
+    width = (max(xs) - x0) / columns or 1.0
+    height = (max(ys) - y0) / rows or 1.0
+    tiles = {}
+    for drop, x, y in worst.values():
+        key = (min(int((x - x0) / width), columns - 1), min(int((y - y0) / height), rows - 1))
+        tiles.setdefault(key, []).append(100.0 * args.scale * drop / args.supply)
+    with open(path, "w") as stream:
+        stream.write(f"x_um\ty_um\tinstances\tworst_pct_at_{args.scale:g}x\tmean_pct_at_{args.scale:g}x\n")
+        print(f"{rail} by region, % of {args.supply:g} V at {args.scale:g}x, worst / mean, north row first:")
+        for row in reversed(range(rows)):
+            cells = []
+            for column in range(columns):
+                shares = tiles.get((column, row), [])
+                if not shares:
+                    cells.append("      -      ")
+                    continue
+                worst_share, mean_share = max(shares), sum(shares) / len(shares)
+                stream.write(f"{x0 + (column + 0.5) * width:.1f}\t{y0 + (row + 0.5) * height:.1f}\t{len(shares)}\t"
+                             f"{worst_share:.3f}\t{mean_share:.3f}\n")
+                cells.append(f"{worst_share:5.2f} / {mean_share:4.2f}")
+            print("    " + "   ".join(cells))
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="folder of the sign-off run, holding ir/")
@@ -126,6 +159,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--def", dest="def_name", required=True, help="routed DEF as the sign-off run lists it among its inputs")
     parser.add_argument("--netlist", required=True, help="netlist written with that DEF")
+    parser.add_argument("--regions", help="COLUMNSxROWS, a table of the drop in each tile of the die's instance span")
     args = parser.parse_args()
     rails = dict(item.split("=", 1) for item in (args.rail or ["VDD=%g" % args.supply, "VSS=0"]))
 
@@ -157,6 +191,8 @@ def main():
                 for name, (drop, x, y) in ranked:
                     share = 100.0 * drop / args.supply
                     stream.write(f"{name}\t{x:.3f}\t{y:.3f}\t{1e3 * drop:.3f}\t{share:.3f}\t{args.scale * share:.3f}\n")
+            if args.regions:
+                outputs.append(write_regions(os.path.join(args.out, f"ir_regions_{rail}.tsv"), rail, worst, args))
             picture = os.path.join(args.out, f"ir_{rail}.png")
             draw(picture, rail, worst, args.supply, args.scale, args.limit)
             outputs += [listing, picture]

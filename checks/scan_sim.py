@@ -11,6 +11,7 @@ import sys
 import time
 
 CHAINS = 16
+TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
@@ -131,7 +132,12 @@ def trace_chains(ports, instances, aliases, outputs):
         if not flops:
             raise CheckError(f"chain {index} holds no flop")
         chains.append((len(flops), inversions))
-    scan_flops = [name for name, (_, pins) in instances.items() if "SI" in pins]
+    # A spare flop has its clock on a tie cell and belongs to no chain until a fix uses it.
+    def spare(pins):
+        driver = drivers.get(resolve(pins.get("CLK", "")))
+        return driver is not None and driver[0] == "instance" and TIE.match(instances[driver[1]][0])
+
+    scan_flops = [name for name, (_, pins) in instances.items() if "SI" in pins and not spare(pins)]
     plain_flops = sorted(name for name, (master, pins) in instances.items() if FLOP.match(master) and "SI" not in pins)
     return chains, len(scan_flops) - len(on_chain), plain_flops
 

@@ -16,6 +16,11 @@ that it removed in a copy of the RTL failed the bench. T1 to T3 come from the
 review of the tests added after release 1.3 (the part's clock-enable test, the
 ECO's hand mutants, the counter-wrap test, the urgent-hold reference, the
 memory-test monitor and the mended own checks), before their closing run r20.
+C1 to C4 come from the review of the compact part's plan and its first trial
+layouts, before its sign-off; the review found no failing case in the IR drop
+(1.73% at the virus power on the trial layout), the tie cells' loads (23 pins
+and 10.6 fF at most, no electrical violation), the spares' survival through
+repair and recovery, or hold on the regrouped chains.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +286,44 @@ memory-test monitor and the mended own checks), before their closing run r20.
      - None: the memory test is frozen RTL. The fault stays as a listed miss
        (``tb/faults/regfile_bridge_41_39.patch``).
      - none (listed in the README)
+
+   * - C1
+     - The compact part's pin order script gave every north place out again
+       in release 1.1's order, which moved ``rst_n`` to x 72.01 um and
+       ``clk`` to 74.22 um, off the north centre (71.82 um).
+     - medium
+     - ``clk`` and ``rst_n`` keep the floorplan's places, and the intake pins
+       are spread in release 1.1's order on either side and between them,
+       clear of the directory stacks.
+     - ``make floorplan-routed`` on the part (clock pin at 71.82 um)
+   * - C2
+     - 60 west pins, ``hclk`` and ``hresetn`` among them, stood in front of
+       lane register file 0, which is flush with the west core edge, and
+       ``hclk`` ran inside the 2.16 um margin to get past it. Release 1.1 has
+       no such pin.
+     - medium
+     - The west pins are spread in order from 1 um above that register file's
+       halo to 1 um below the top core edge.
+     - the part's floorplan (lowest west pin at y 38.07 um) and its routing
+       check
+   * - C3
+     - Global routing ended with gcell edges over the derated capacity (10
+       edges by one track each) near the north-west corners of lane register
+       files 1 and 2, while the plan said that detailed routing starts only
+       without overflow. The route stage stops only on slack.
+     - low
+     - Each such edge still has free tracks below the 25% reserve, and
+       detailed routing left no marker. The stage is not changed, because the
+       other builds route with the same one-track excess. The plan says so.
+     - the part's route log and the sign-off's routing check
+   * - C4
+     - The 30 spare flops have a scan input, so the scan-shift simulation and
+       the floorplan check counted them as scan flops on no chain and
+       failed.
+     - medium
+     - Both checks leave out a scan flop whose clock pin is on a tie cell, as
+       a spare flop is until a fix uses it.
+     - ``make scan-sim`` and ``make floorplan-routed`` on the part
 
 Four rules were added without a failing case. Each reset has a minimum width
 (eight ``clk`` and four ``hclk`` cycles), so the bridge always sees a core
