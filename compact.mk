@@ -35,7 +35,7 @@ endif
 endif
 
 # checks of the part alone, which make signoff runs after the sign-offs
-COMPACT_CHECKS := compact-equiv compact-power compact-spares
+COMPACT_CHECKS := compact-equiv compact-power compact-macro-power compact-spares
 
 ifneq ($(BUILD),$(COMPACT_BUILD))
 .PHONY: compact-sources compact compact-gds compact-views compact-equiv compact-views-commit
@@ -89,6 +89,12 @@ compact-power: compact-typical
 	python3 checks/power_targets.py --reference build/signoff/$(LP_CONFIG) --part build/signoff/$(COMPACT_CONFIG) \
 	  --reference-typical build/signoff-typical-$(LP_CONFIG) --part-typical build/signoff-typical-$(COMPACT_CONFIG) \
 	  --saving 0
+
+# register files' own power against the low-power part's, without the wires that they drive,
+# which the sign-off's macro_power_mw counts in
+.PHONY: compact-macro-power
+compact-macro-power:
+	python3 checks/macro_power.py --reference build/signoff/$(LP_CONFIG) --part build/signoff/$(COMPACT_CONFIG)
 
 # spare cells of the final database, and the two faulted copies that the check must fail
 .PHONY: compact-spares
