@@ -79,8 +79,11 @@ $(BUILD)/keys/place: $(BUILD)/floorplan.odb FORCE
 # scan chains regrouped by the tree's leaf nets after the tree is built, for a part that asks
 SCAN_REORDER ?=
 
+# largest span of a leaf cluster of the tree (um)
+CTS_SINK_DIAMETER ?= 20
+
 $(BUILD)/keys/cts: $(BUILD)/place.odb FORCE
-	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/cts.tcl $(if $(filter 1,$(SCAN_REORDER)),flow/scan_order.tcl),THREADS=$(BACKEND_THREADS) CTS_ARGS=$(CTS_ARGS) $(if $(filter 1,$(SCAN_REORDER)),SCAN_REORDER=1) $(TOOL_SETTINGS))
+	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/cts.tcl $(if $(filter 1,$(SCAN_REORDER)),flow/scan_order.tcl),THREADS=$(BACKEND_THREADS) CTS_ARGS=$(CTS_ARGS) $(if $(filter-out 20,$(CTS_SINK_DIAMETER)),CTS_SINK_DIAMETER=$(CTS_SINK_DIAMETER)) $(if $(filter 1,$(SCAN_REORDER)),SCAN_REORDER=1) $(TOOL_SETTINGS))
 
 $(BUILD)/keys/route: $(BUILD)/cts.odb FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/route.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
@@ -135,7 +138,7 @@ $(BUILD)/place.odb $(BUILD)/place.def &: $(BUILD)/keys/place
 # clock trees and repair at both corners
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/keys/cts
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	PLACE_DB=$(BUILD)/place.odb SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) CTS_ARGS="$(CTS_ARGS)" SCAN_REORDER=$(SCAN_REORDER) \
+	PLACE_DB=$(BUILD)/place.odb SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) CTS_ARGS="$(CTS_ARGS)" CTS_SINK_DIAMETER=$(CTS_SINK_DIAMETER) SCAN_REORDER=$(SCAN_REORDER) \
 	STAGE_DB=$(BUILD)/cts.odb STAGE_DEF=$(BUILD)/cts.def STAGE_REPORTS=$(BUILD)/reports \
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
 

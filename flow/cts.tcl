@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
 # clock trees
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 20 {*}$::env(CTS_ARGS)
+  -sink_clustering_size 24 -sink_clustering_max_diameter $::env(CTS_SINK_DIAMETER) {*}$::env(CTS_ARGS)
 
 # register files on the register tree
 # Each register file gets a buffer beside its clock pins that is a sibling of the nearest
