@@ -18,10 +18,11 @@ COMPACT_CORE_HEIGHT := 92.88
 COMPACT_SPARE_COLUMNS := 6
 COMPACT_SPARE_ROWS := 5
 
-# Leaf clusters of the tree may span 50 um, where release 1.0's span 20. The clock tree is the
-# class whose power grew most in the denser core, and wider clusters took fewer and smaller leaf
-# buffers: 5.114 mW of standard-cell power in the typical run against 5.181 mW at 20 um.
-COMPACT_CTS_SINK_DIAMETER := 50
+# Leaf clusters of the tree may span 30 um, where release 1.0's span 20. The clock tree is the
+# class whose power grew most in the denser core, and wider clusters took fewer leaf buffers:
+# 5.140 mW of standard-cell power in the typical run against 5.181 mW at 20 um. At 50 um the
+# figure was 5.114 mW, but a trunk net then missed the 60 ps clock slew limit at TT.
+COMPACT_CTS_SINK_DIAMETER := 30
 
 COMPACT_SETTINGS := DESIGN_JSON=$(COMPACT_SRC)/design.json SDC_DIR=constraints \
   CORE_WIDTH=$(COMPACT_CORE_WIDTH) CORE_HEIGHT=$(COMPACT_CORE_HEIGHT) FLOORPLAN_SCRIPT=flow/floorplan_order.tcl \
