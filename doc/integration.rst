@@ -511,6 +511,181 @@ The bump map is the block's own 50 um array, alternating VDD and VSS, as for
 release 1.1, and lies in ``signoff/wfu_compact_bumps.toml``. The power grid is
 that of release 1.1 on the smaller core.
 
+The part's ``clk`` tree is its own. A chip that takes the part balances to
+its figures below (clock check on the final database of run r23):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Compact part, ``clk`` insertion (ps)
+     - SS
+     - TT
+     - FF
+   * - minimum
+     - 207.4
+     - 151.3
+     - 119.3
+   * - mean
+     - 214.8
+     - 157.8
+     - 125.8
+   * - maximum
+     - 240.3
+     - 177.3
+     - 141.8
+   * - 350 ps less the mean
+     - 135.2
+     - 192.2
+     - 224.2
+
+Where a neighbour sits at the 350 ps cap, the chip's tree must reach the
+part's ``clk`` pin 135.2 ps later than the neighbour's clock pin at SS, and
+192.2 ps and 224.2 ps later at TT and FF.
+
+For the chip's power budget, the sign-off's power analysis of run r24 gives
+the part's figures below, with the register files at the kit's placeholder
+power plus the requirements' figures, as for the low-power part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Compact part, power (mW)
+     - Block
+     - Register files
+     - Standard cells
+   * - virus run, sign-off window
+     - 59.036
+     - 51.079
+     - 7.957
+   * - typical run (``random``, seed 1, whole run)
+     - 56.180
+     - 51.040
+     - 5.140
+   * - low-power part, virus run
+     - 59.054
+     - 51.080
+     - 7.974
+   * - low-power part, typical run
+     - 56.122
+     - 51.041
+     - 5.081
+
+The compact part's Liberty views (``views/compact/``) are timed from its
+final database in one session a corner, and its abstract
+(``views/compact/wfu.lef``) gives its own outline with VDD and VSS as M9 pins
+under the bump pads.
+
+Each spare group holds one scan flop, six NAND2, six NOR2, three inverters,
+an AO22, an AO21 and a buffer, all LVT, with every input tied low through the
+group's two tie cells (``spare_g<NN>_tie0`` and ``tie1`` on the nets
+``spare_g<NN>_low0`` and ``low1``) and every output open. A metal-only fix
+takes a spare's inputs off the tie net and its output into the logic. The
+flop joins no scan chain. A fix that uses it connects its clock pin to the
+nearest leaf net of the ``clk`` tree (``clkbuf_leaf_*``), builds a reset from
+a spare NOR gate, and either leaves it off the chains or routes the nearest
+chain through it with its scan enable on ``scan_en``. The groups stand at
+these places (centre of the group's cells, in um from the die's origin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Group
+     - x
+     - y
+   * - 00
+     - 13.9
+     - 11.9
+   * - 01
+     - 34.0
+     - 11.5
+   * - 02
+     - 60.2
+     - 11.6
+   * - 03
+     - 83.3
+     - 11.7
+   * - 04
+     - 109.4
+     - 11.5
+   * - 05
+     - 130.0
+     - 11.6
+   * - 06
+     - 13.7
+     - 30.4
+   * - 07
+     - 34.1
+     - 30.2
+   * - 08
+     - 60.2
+     - 30.4
+   * - 09
+     - 83.4
+     - 30.2
+   * - 10
+     - 109.4
+     - 30.2
+   * - 11
+     - 129.7
+     - 30.2
+   * - 12
+     - 14.0
+     - 48.9
+   * - 13
+     - 37.1
+     - 48.9
+   * - 14
+     - 60.2
+     - 48.7
+   * - 15
+     - 83.4
+     - 48.9
+   * - 16
+     - 106.6
+     - 49.0
+   * - 17
+     - 129.6
+     - 48.7
+   * - 18
+     - 13.7
+     - 67.1
+   * - 19
+     - 36.7
+     - 67.2
+   * - 20
+     - 60.5
+     - 67.4
+   * - 21
+     - 82.9
+     - 67.2
+   * - 22
+     - 106.5
+     - 67.2
+   * - 23
+     - 129.8
+     - 67.1
+   * - 24
+     - 13.8
+     - 86.0
+   * - 25
+     - 37.0
+     - 86.1
+   * - 26
+     - 60.6
+     - 85.9
+   * - 27
+     - 83.1
+     - 86.0
+   * - 28
+     - 106.6
+     - 86.0
+   * - 29
+     - 129.8
+     - 85.9
+
 Estimates
 ---------
 

@@ -271,3 +271,26 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 49,343
      - 7,141
+   * - `r22 <r22_area_study.rst>`_
+     - 414f520
+     - area study of the low-power part's final database (r21): area by
+       class and unit, resized cells by slack, congestion by region
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 49,343
+     - 7,141
+   * - `r23 <r23_compact_part.rst>`_
+     - e45b6ab
+     - compact part: layout attempts in a 143.64 x 97.2 um die with 30 spare
+       groups, chains regrouped by leaf net, review rows C1 to C4, clock
+       tree settings for power; sign-off of the kept layout in r24
+     - +28.6 (sign-off)
+     - 0
+     - +3.2
+     - 7
+     - 0
+     - 48,218
+     - 7,089
