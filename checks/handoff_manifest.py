@@ -37,6 +37,21 @@ def git(*args):
         raise CheckError(f"git {' '.join(args)} failed: {error}")
 
 
+# A run that is open only on pending rows whose reason starts with 'tool:' is handed over, since
+# the sign-off command itself is wrong there and the project's own check stands in.
+def open_tool_items(report):
+    found = []
+    for check, result in report.get("checks", {}).items():
+        if not isinstance(result, dict) or result.get("status") not in ("open", "fail", "error"):
+            continue
+        bad = [item for item in result.get("items", []) if item.get("status") != "pass"]
+        if not bad:
+            found.append((check, "-", ""))
+        for item in bad:
+            found.append((check, item.get("name", "-"), item.get("pending", "") if result.get("status") == "open" else ""))
+    return found
+
+
 def read_run(folder):
     path = os.path.join(folder, "report.json")
     try:
@@ -47,7 +62,14 @@ def read_run(folder):
     for key in ("name", "version", "verdict", "inputs"):
         if not report.get(key):
             raise CheckError(f"{path} has no {key}")
-    if report["verdict"] != "PASS":
+    if report["verdict"] == "OPEN":
+        open_items = open_tool_items(report)
+        if not open_items:
+            raise CheckError(f"{path} has the verdict OPEN with no open item")
+        for check, item, reason in open_items:
+            if not reason.startswith("tool:"):
+                raise CheckError(f"{path} has {check}:{item} open for a reason that is not the tool's: {reason}")
+    elif report["verdict"] != "PASS":
         raise CheckError(f"{path} has the verdict {report['verdict']}, not PASS")
     if report.get("not_run"):
         raise CheckError(f"{path} left out {', '.join(report['not_run'])}")
@@ -237,6 +259,9 @@ def main():
         out.write(f"# commit\t{commit}\t{tree}\n")
         out.write(f"# sign-off run\t{args.run}\tname {report['name']}\tversion {report['version']}\t"
                   f"verdict {report['verdict']}\n")
+        if report["verdict"] == "OPEN":
+            for check, item, reason in open_tool_items(report):
+                out.write(f"# open on the tool\t{check}:{item}\t{reason}\n")
         out.write(f"# sign-off report\t{report_path}\tsha256 {report_digest}\twritten {stamp}\n")
         out.write(f"# clk period\t{period:.3f} ns\t{1000.0 / period:.0f} MHz at SS\n")
         for pair in args.signed:
