@@ -17,7 +17,8 @@ HANDOFF_DESIGN := $(addprefix $(HANDOFF)/design/,final.odb final.def) $(VIEW_FIL
 HANDOFF_SDC := $(HANDOFF_MODES:%=$(HANDOFF)/design/$(DESIGN)_%.sdc)
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_REPORTS:%=$(HANDOFF)/reports/timing/$(mode)/$(corner)/%.rpt)))
-HANDOFF_IR := $(addprefix $(HANDOFF)/reports/ir/,ir_VDD.png ir_VSS.png ir_VDD.tsv ir_VSS.tsv ir_record.txt)
+HANDOFF_IR := $(addprefix $(HANDOFF)/reports/ir/,ir_VDD.png ir_VSS.png ir_VDD.tsv ir_VSS.tsv ir_record.txt \
+  $(if $(IR_REGIONS),ir_regions_VDD.tsv ir_regions_VSS.tsv))
 HANDOFF_OTHER := $(addprefix $(HANDOFF)/reports/,report.json clock.log ir_hot_spots.rst handoff_check.log)
 HANDOFF_FILES := $(HANDOFF_DESIGN) $(HANDOFF_TIMING) $(HANDOFF_IR) $(HANDOFF_OTHER)
 
