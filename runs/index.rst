@@ -294,3 +294,16 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 48,218
      - 7,089
+   * - `r24 <r24_release_1_4.rst>`_
+     - e45b6ab
+     - release 1.4: clean rebuild of all five builds, SIGNOFF PASS for four
+       and OPEN on one tool row for the compact part, which misses its
+       typical-run power target; release run of the compact part, hand-off;
+       four DEF and GDS byte-equal to r19, the compact part's to r23
+     - +28.6 (compact)
+     - 0
+     - +3.2
+     - 7
+     - 0
+     - 48,218
+     - 7,089
