@@ -132,6 +132,13 @@ low-power part have the SHA-256 of runs r19 and r21. The compact part's
 final DEF (1ff4fc70...1198bed8f) and GDS (55fefa87...25d17a92038) equal
 those of its layout run in the working build (run r23).
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 2310f51 with an empty ``HOME`` passed
+all eight steps in 474 s, the compact part's lock, design and bench checks
+among them.
+
 Unchecked
 ---------
 
