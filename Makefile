@@ -33,7 +33,7 @@ SHIFT_SDC := $(SDC_DIR)/shift.sdc
 # floorplan script; a grade that keeps the release's slot adds the pins of its abstract
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 PIN_ABSTRACT ?=
-FLOORPLAN_EXTRA := $(filter-out flow/floorplan.tcl,$(FLOORPLAN_SCRIPT)) $(PIN_ABSTRACT)
+FLOORPLAN_EXTRA := $(filter-out flow/floorplan.tcl,$(FLOORPLAN_SCRIPT)) $(PIN_ABSTRACT) $(if $(PIN_ABSTRACT),flow/abstract_pins.tcl)
 
 export PLATFORM_DIR THREADS
 
@@ -86,7 +86,7 @@ $(BUILD)/keys/cts: $(BUILD)/place.odb FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/cts.tcl $(if $(filter 1,$(SCAN_REORDER)),flow/scan_order.tcl),THREADS=$(BACKEND_THREADS) CTS_ARGS=$(CTS_ARGS) $(if $(filter-out 20,$(CTS_SINK_DIAMETER)),CTS_SINK_DIAMETER=$(CTS_SINK_DIAMETER)) $(if $(filter 1,$(SCAN_REORDER)),SCAN_REORDER=1) $(TOOL_SETTINGS))
 
 $(BUILD)/keys/route: $(BUILD)/cts.odb FORCE
-	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/route.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
+	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/route.tcl flow/pin_columns.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
 
 # threshold-voltage recovery
 # Cells with slack move to rvt after routing, where setup at SS keeps RECOVER_SETUP_MARGIN and

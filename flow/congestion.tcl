@@ -19,30 +19,16 @@ set tile_um [expr {[info exists ::env(CONGESTION_TILE_UM)] ? $::env(CONGESTION_T
 set_routing_layers -signal $signal_layers -clock M4-M7
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+source [file join [file dirname [info script]] pin_columns.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set m5 [$tech findLayer M5]
+set pin_boxes [block_pin_columns]
 set macros {}
-set pin_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set lx 1e12
-  set ux -1e12
-  set ly 1e12
-  set uy -1e12
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    set lx [expr {min($lx, [$box xMin])}]
-    set ux [expr {max($ux, [$box xMax])}]
-    set ly [expr {min($ly, [$box yMin])}]
-    set uy [expr {max($uy, [$box yMax])}]
-  }
-  odb::dbObstruction_create $block $m5 [expr {$lx - round(0.05 * $dbu)}] $ly [expr {$ux + round(0.03 * $dbu)}] $uy
   set b [$inst getBBox]
   lappend macros [list [$inst getName] [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-  lappend pin_boxes [list [$inst getName] $lx $ly $ux $uy]
 }
 
 global_route -verbose

@@ -18,6 +18,7 @@ proc edge_of {lx ly ux uy width height} {
 }
 
 # pins of the abstract: edge and place along it, in microns
+source [file join [file dirname [info script]] abstract_pins.tcl]
 set channel [open $::env(PIN_ABSTRACT)]
 set text [read $channel]
 close $channel
@@ -25,25 +26,11 @@ if {![regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $text -> abstract_width abstract_h
   error "no SIZE in $::env(PIN_ABSTRACT)"
 }
 set abstract {}
-set name ""
-foreach line [split $text \n] {
-  set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    PIN { set name [lindex $words 1]; set use ""; set rects {} }
-    USE { set use [lindex $words 1] }
-    RECT { if {$name ne ""} { lappend rects [lrange $words 1 4] } }
-    END {
-      if {$name eq "" || [lindex $words 1] ne $name} continue
-      if {$use eq "SIGNAL"} {
-        if {[llength $rects] != 1} { error "abstract pin $name has [llength $rects] shapes, not one" }
-        lassign [lindex $rects 0] lx ly ux uy
-        set edge [edge_of $lx $ly $ux $uy $abstract_width $abstract_height]
-        if {$edge eq ""} { error "abstract pin $name lies on no edge" }
-        dict set abstract $name [list $edge [expr {$edge in {north south} ? ($lx + $ux) / 2.0 : ($ly + $uy) / 2.0}]]
-      }
-      set name ""
-    }
-  }
+dict for {name shape} [abstract_pins $::env(PIN_ABSTRACT)] {
+  lassign $shape -> lx ly ux uy
+  set edge [edge_of $lx $ly $ux $uy $abstract_width $abstract_height]
+  if {$edge eq ""} { error "abstract pin $name lies on no edge" }
+  dict set abstract $name [list $edge [expr {$edge in {north south} ? ($lx + $ux) / 2.0 : ($ly + $uy) / 2.0}]]
 }
 
 # places that the floorplan gave, by edge
