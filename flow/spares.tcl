@@ -2,32 +2,33 @@
 # Groups stand on a grid of SPARE_COLUMNS x SPARE_ROWS points over the core. A point that
 # falls on a register file or its halo moves sideways to the nearer free edge. Every spare
 # input is tied low through one of the group's two tie cells, and every output is left open.
+# Each cell's entry gives its master, its row in the group, its tie and its inputs.
 # The gates and ties are dont_touch, so that repair neither sizes nor removes them. Their nets
-# are not, because the router leaves a dont_touch net unrouted. The flop
-# stays free, because the tree builder stops on a dont_touch register, and it joins no scan
-# chain until a fix needs it.
+# are not, because the router leaves a dont_touch net unrouted. The flop stays free, because
+# the tree builder stops on a dont_touch register, and it joins no scan chain until a fix
+# needs it.
 set spare_cells {
-  flop SDFHx1_ASAP7_75t_L tie0 {D SI SE CLK}
-  nand0 NAND2xp5_ASAP7_75t_L tie0 {A B}
-  nand1 NAND2xp5_ASAP7_75t_L tie0 {A B}
-  nand2 NAND2xp5_ASAP7_75t_L tie0 {A B}
-  nand3 NAND2xp5_ASAP7_75t_L tie0 {A B}
-  nand4 NAND2xp5_ASAP7_75t_L tie0 {A B}
-  nand5 NAND2xp5_ASAP7_75t_L tie0 {A B}
-  tie0 TIELOx1_ASAP7_75t_L {} {}
-  nor0 NOR2xp33_ASAP7_75t_L tie1 {A B}
-  nor1 NOR2xp33_ASAP7_75t_L tie1 {A B}
-  nor2 NOR2xp33_ASAP7_75t_L tie1 {A B}
-  nor3 NOR2xp33_ASAP7_75t_L tie1 {A B}
-  nor4 NOR2xp33_ASAP7_75t_L tie1 {A B}
-  nor5 NOR2xp33_ASAP7_75t_L tie1 {A B}
-  inv0 INVx1_ASAP7_75t_L tie1 {A}
-  inv1 INVx1_ASAP7_75t_L tie1 {A}
-  inv2 INVx1_ASAP7_75t_L tie1 {A}
-  ao22 AO22x1_ASAP7_75t_L tie1 {A1 A2 B1 B2}
-  ao21 AO21x1_ASAP7_75t_L tie1 {A1 A2 B}
-  buf BUFx2_ASAP7_75t_L tie1 {A}
-  tie1 TIELOx1_ASAP7_75t_L {} {}
+  flop SDFHx1_ASAP7_75t_L 0 tie0 {D SI SE CLK}
+  nand0 NAND2xp5_ASAP7_75t_L 0 tie0 {A B}
+  nand1 NAND2xp5_ASAP7_75t_L 0 tie0 {A B}
+  nand2 NAND2xp5_ASAP7_75t_L 0 tie0 {A B}
+  nand3 NAND2xp5_ASAP7_75t_L 0 tie0 {A B}
+  nand4 NAND2xp5_ASAP7_75t_L 0 tie0 {A B}
+  nand5 NAND2xp5_ASAP7_75t_L 0 tie0 {A B}
+  tie0 TIELOx1_ASAP7_75t_L 0 {} {}
+  nor0 NOR2xp33_ASAP7_75t_L 1 tie1 {A B}
+  nor1 NOR2xp33_ASAP7_75t_L 1 tie1 {A B}
+  nor2 NOR2xp33_ASAP7_75t_L 1 tie1 {A B}
+  nor3 NOR2xp33_ASAP7_75t_L 1 tie1 {A B}
+  nor4 NOR2xp33_ASAP7_75t_L 1 tie1 {A B}
+  nor5 NOR2xp33_ASAP7_75t_L 1 tie1 {A B}
+  inv0 INVx1_ASAP7_75t_L 1 tie1 {A}
+  inv1 INVx1_ASAP7_75t_L 1 tie1 {A}
+  inv2 INVx1_ASAP7_75t_L 1 tie1 {A}
+  ao22 AO22x1_ASAP7_75t_L 1 tie1 {A1 A2 B1 B2}
+  ao21 AO21x1_ASAP7_75t_L 1 tie1 {A1 A2 B}
+  buf BUFx2_ASAP7_75t_L 1 tie1 {A}
+  tie1 TIELOx1_ASAP7_75t_L 1 {} {}
 }
 
 set spare_block [ord::get_db_block]
@@ -48,8 +49,7 @@ foreach inst [$spare_block getInsts] {
 
 # group width: the longer of its two rows
 set spare_row_widths {0 0}
-foreach {role master tie pins} $spare_cells {
-  set line [expr {$role in {flop tie0} || [string match nand* $role] ? 0 : 1}]
+foreach {role master line tie pins} $spare_cells {
   lset spare_row_widths $line [expr {[lindex $spare_row_widths $line] + [[[ord::get_db] findMaster $master] getWidth]}]
 }
 set spare_width [tcl::mathfunc::max {*}$spare_row_widths]
@@ -81,8 +81,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
       set tie_net($net) [odb::dbNet_create $spare_block ${prefix}_low[string index $net end]]
     }
     set offsets {0 0}
-    foreach {role master tie pins} $spare_cells {
-      set line [expr {$role in {flop tie0} || [string match nand* $role] ? 0 : 1}]
+    foreach {role master line tie pins} $spare_cells {
       set cell [odb::dbInst_create $spare_block [[ord::get_db] findMaster $master] ${prefix}_$role]
       $cell setLocation [expr {$x + [lindex $offsets $line]}] [expr {$y + $line * $spare_row_height}]
       $cell setPlacementStatus PLACED
@@ -99,4 +98,4 @@ for {set row 0} {$row < $spare_rows} {incr row} {
   }
 }
 global_connect
-puts "spare cells: $group groups of [expr {[llength $spare_cells] / 4 - 2}] cells and two ties"
+puts "spare cells: $group groups of [expr {[llength $spare_cells] / 5 - 2}] cells and two ties"
