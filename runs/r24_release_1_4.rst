@@ -139,6 +139,21 @@ CI
 all eight steps in 474 s, the compact part's lock, design and bench checks
 among them.
 
+After the release
+-----------------
+
+Commits 332290c and 8b012c9 changed scripts without meaning to change any
+result: the floorplan scripts share one reader of the committed abstract's
+pins, the route stage and the congestion study share one blockage of the
+register files' pin columns, and the spare-cell table gives each cell's row.
+In the clone of this run, ``make gds``, ``make grade-gds``, ``make lp-gds``
+and ``make compact-gds`` then ran the stages whose scripts changed
+(floorplan and route, and the compact part's placement). Each gave a
+database byte-equal to the one before, so no later stage ran and the final
+DEF and GDS of all five builds are unchanged. The congestion study gave run
+r22's table again on run r21's database. ``.ci/run`` on a fresh clone of commit 8b012c9
+with an empty ``HOME`` passed all eight steps in 540 s.
+
 Unchecked
 ---------
 
