@@ -85,8 +85,11 @@ CTS_SINK_DIAMETER ?= 20
 $(BUILD)/keys/cts: $(BUILD)/place.odb FORCE
 	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/cts.tcl $(if $(filter 1,$(SCAN_REORDER)),flow/scan_order.tcl),THREADS=$(BACKEND_THREADS) CTS_ARGS=$(CTS_ARGS) $(if $(filter-out 20,$(CTS_SINK_DIAMETER)),CTS_SINK_DIAMETER=$(CTS_SINK_DIAMETER)) $(if $(filter 1,$(SCAN_REORDER)),SCAN_REORDER=1) $(TOOL_SETTINGS))
 
+# hold delay cells for the hold repair on global routes, where set to 1
+ROUTE_HOLD_CELLS ?=
+
 $(BUILD)/keys/route: $(BUILD)/cts.odb FORCE
-	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/route.tcl flow/pin_columns.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
+	@$(call content_key,$@,$< $(FUNC_SDC) flow/setup.tcl flow/clock_report.tcl flow/route.tcl flow/pin_columns.tcl,THREADS=$(BACKEND_THREADS) $(if $(filter 1,$(ROUTE_HOLD_CELLS)),ROUTE_HOLD_CELLS=1) $(TOOL_SETTINGS))
 
 # threshold-voltage recovery
 # Cells with slack move to rvt after routing, where setup at SS keeps RECOVER_SETUP_MARGIN and
@@ -145,7 +148,7 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(BUILD)/keys/cts
 # global and detailed routing and fill
 $(BUILD)/route.odb $(BUILD)/route.def &: $(BUILD)/keys/route
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	CTS_DB=$(BUILD)/cts.odb SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
+	CTS_DB=$(BUILD)/cts.odb SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) ROUTE_HOLD_CELLS=$(ROUTE_HOLD_CELLS) \
 	STAGE_DB=$(BUILD)/route.odb STAGE_DEF=$(BUILD)/route.def STAGE_REPORTS=$(BUILD)/reports \
 	$(LAYOUT) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
 

@@ -31,7 +31,17 @@ report_clock_sinks clk {ss tt ff}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
+
+# Where ROUTE_HOLD_CELLS is 1, the hold delay cells are freed for this hold repair too. They
+# give more delay for their area than the buffers that the repair takes otherwise.
+set hold_cells_free [expr {[info exists ::env(ROUTE_HOLD_CELLS)] && $::env(ROUTE_HOLD_CELLS) eq "1"}]
+if {$hold_cells_free} {
+  unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin 8
+if {$hold_cells_free} {
+  set_dont_use $hold_cells
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
