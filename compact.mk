@@ -42,7 +42,7 @@ endif
 endif
 
 # checks of the part alone, which make signoff runs after the sign-offs
-COMPACT_CHECKS := compact-equiv compact-power compact-macro-power compact-spares compact-area
+COMPACT_CHECKS := compact-equiv compact-issue-proof-fault compact-power compact-macro-power compact-spares compact-area
 
 ifneq ($(BUILD),$(COMPACT_BUILD))
 .PHONY: compact-sources compact compact-gds compact-views compact-equiv compact-views-commit
@@ -102,6 +102,25 @@ compact-power: compact-typical
 .PHONY: compact-macro-power
 compact-macro-power:
 	python3 checks/macro_power.py --reference build/signoff/$(LP_CONFIG) --part build/signoff/$(COMPACT_CONFIG)
+
+# The issue unit's port flops load only before a cycle with the valid bit set, so its registers
+# no longer match the low-power part's and the equivalence checker cannot compare it. A
+# sequential proof shows its outputs equal to the low-power unit's in every cycle instead.
+.PHONY: compact-issue-proof compact-issue-proof-fault
+compact-issue-proof: compact-sources lp-sources
+	checks/issue_ports.sh $(LP_SRC)/rtl $(COMPACT_SRC)/rtl $(COMPACT_BUILD)/issue_ports/proof
+
+# a copy whose port gate opens with the record, a cycle early, must fail the proof
+compact-issue-proof-fault: compact-issue-proof
+	rm -rf $(COMPACT_BUILD)/issue_ports/fault
+	mkdir -p $(COMPACT_BUILD)/issue_ports/fault
+	cp $(COMPACT_SRC)/rtl/*.sv $(COMPACT_BUILD)/issue_ports/fault/
+	sed -i 's/^    \.enable      (o_valid),$$/    .enable      (r_valid),/' $(COMPACT_BUILD)/issue_ports/fault/wfu_issue.sv
+	! cmp -s $(COMPACT_SRC)/rtl/wfu_issue.sv $(COMPACT_BUILD)/issue_ports/fault/wfu_issue.sv
+	! checks/issue_ports.sh $(LP_SRC)/rtl $(COMPACT_BUILD)/issue_ports/fault $(COMPACT_BUILD)/issue_ports/fault_run \
+	  > $(COMPACT_BUILD)/issue_ports/fault.log 2>&1
+	cat $(COMPACT_BUILD)/issue_ports/fault.log
+	grep -q '^issue_ports: FAIL, counterexample' $(COMPACT_BUILD)/issue_ports/fault.log
 
 # spare cells of the final database, and the two faulted copies that the check must fail
 .PHONY: compact-spares

@@ -20,7 +20,12 @@ C1 to C4 come from the review of the compact part's plan and its first trial
 layouts, before its sign-off; the review found no failing case in the IR drop
 (1.73% at the virus power on the trial layout), the tie cells' loads (23 pins
 and 10.6 fF at most, no electrical violation), the spares' survival through
-repair and recovery, or hold on the regrouped chains.
+repair and recovery, or hold on the regrouped chains. C5 to C8 come from the
+review of the issue unit's clock gate (the RTL patch, its proof and the plan's
+section), before the part's second sign-off; the review found no port that
+differs from the low-power part's in a four-state run of 20,000 cycles with
+resets, back-to-back and mixed direct records and a random test enable, and
+no other reader of the gated flops.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +329,42 @@ repair and recovery, or hold on the regrouped chains.
      - Both checks leave out a scan flop whose clock pin is on a tie cell, as
        a spare flop is until a fix uses it.
      - ``make scan-sim`` and ``make floorplan-routed`` on the part
+   * - C5
+     - The assertion ``skipped_port_load`` depends only on ``port_valid`` and
+       outputs forced to zero while it is clear, so a copy whose port gate
+       never opens passes it, and the plan listed it as a proof of the gate.
+     - medium
+     - The assertion ``port_loaded`` checks that a cycle with ``o_valid``
+       loads every port flop. The copy with the gate held shut fails it in
+       the first random run.
+     - every testbench run
+   * - C6
+     - The new ``cg_test`` pin of the issue unit is covered by neither proof:
+       a top with ``.cg_test(1'b0)`` passes the sequential proof, and in scan
+       shift the 260 port flops would then get a clock only with
+       ``o_valid``, which stalls their chains.
+     - medium
+     - None in the RTL. The scan-shift simulation of the final netlist clocks
+       every chain with ``scan_en`` at 1 and fails on such a copy.
+     - ``make scan-sim`` on the part, and run r25's copy with the pin tied
+       low
+   * - C7
+     - One ``ICGx4_ASAP7_75t_L`` drives 260 flops, against about 45 at which
+       an unbuffered x4 gate meets the 60 ps clock slew limit by the estimate
+       of row R10.
+     - medium
+     - The clock tree builder puts a buffered subtree below the gate, as it
+       does below every pool gate. Clock slew at the flops is judged at
+       every corner.
+     - the sign-off's clock and electrical checks, ``make clock-check``
+   * - C8
+     - The plan's grid estimate said the power density rises by a sixth, but
+       the core shrinks to 0.837 of the low-power part's, a rise of a fifth,
+       and its 2.1% at the virus power did not match its own 2.7% at 1.25
+       times.
+     - low
+     - The plan says a fifth and 2.2%.
+     - the sign-off's IR check and ``make ir-list`` on the part
 
 Four rules were added without a failing case. Each reset has a minimum width
 (eight ``clk`` and four ``hclk`` cycles), so the bridge always sees a core

@@ -1119,6 +1119,31 @@ sign-off's ``power_mw`` less its ``macro_power_mw``, in the virus window of
 the sign-off's run and over the whole typical run. The register files' power
 is a placeholder and counts toward nothing.
 
+Clock gate of the issue port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact part's RTL is the low-power part's with one more clock gate, in
+the issue unit, and every other module unchanged. The port's data flops
+(``port_pc``, ``port_mask``, ``port_slots`` and ``port_count``, 260 flops)
+load every cycle in the low-power part, although the port reads them only
+through ``port_valid``. In the compact part they are clocked by
+``u_port_clock_gate``, whose enable is ``o_valid``, the condition under which
+``port_valid`` is set at the same edge. After a skipped load ``port_valid`` is
+clear, and every issue-port output is zero while it is clear, so no port
+differs from the low-power part's in any cycle. The gate's test enable is
+``scan_en | test_mode`` as for every other gate, so in test mode the flops
+load every cycle as in the low-power part. The clock tree builder puts a
+buffered subtree below the gate.
+
+Two assertions hold in every testbench run: ``skipped_port_load`` (a cycle
+without ``o_valid`` is followed by a clear ``port_valid`` and zero port
+outputs) and ``port_loaded`` (a cycle with ``o_valid`` loads every port
+flop). A sequential proof shows the unit's outputs equal to the low-power
+unit's in every cycle after reset, for any input and any test enable. The
+output stage holds a record in about a third of the typical run's cycles and
+in nearly every cycle of the virus run, so the gate saves clock power in the
+typical run and little in the virus run.
+
 Spare cells
 ~~~~~~~~~~~
 
