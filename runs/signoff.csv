@@ -61,19 +61,19 @@ wfu_compact,bench_virus_merge_rate,1
 wfu_compact,bench_virus_min_live_pools,126
 wfu_compact,bench_virus_window_end_ns,2704.2
 wfu_compact,bench_virus_window_start_ns,482.2
-wfu_compact,cell_area_um2,7089.09
+wfu_compact,cell_area_um2,7097.33
 wfu_compact,core_area_um2,12940
 wfu_compact,die_area_um2,13961.8
 wfu_compact,excepted_endpoints,1784
 wfu_compact,exceptions,15
-wfu_compact,hold_slack_ns,0.003226
+wfu_compact,hold_slack_ns,0.009957
 wfu_compact,max_delays_ns,1.111
 wfu_compact,period_ns,1.111
-wfu_compact,power_mw,59.0358
-wfu_compact,setup_slack_ns,0.028552
-wfu_compact,synth_cells,44150
-wfu_compact,timed_endpoints,35688
-wfu_compact,wire_length_um,344376
+wfu_compact,power_mw,58.9979
+wfu_compact,setup_slack_ns,0.025769
+wfu_compact,synth_cells,44210
+wfu_compact,timed_endpoints,35690
+wfu_compact,wire_length_um,337077
 wfu_eco1,bench_divergent_merge_rate,1
 wfu_eco1,bench_fresh_pc_divergent_merge_rate,0.937
 wfu_eco1,bench_fresh_pc_uniform_merge_rate,0.924
