@@ -134,9 +134,9 @@ compact-area: compact-gds
 
 # floorplan picture of the part, spare groups marked
 .PHONY: compact-picture
-compact-picture: runs/r23_compact_floorplan.png
+compact-picture: runs/r25_compact_floorplan.png
 
-runs/r23_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_picture.py
+runs/r25_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(COMPACT_BUILD)/final.def \
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --spares 'spare_g(\d+)_' --out $@
 
@@ -148,7 +148,7 @@ runs/r23_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_pictur
 HANDOFF_ROOT := build/handoff
 HANDOFF_GRADES := 900mhz 1ghz compact
 LP_HOTSPOTS := runs/r18_lp_ir_hot_spots.rst
-COMPACT_HOTSPOTS := runs/r23_compact_ir_hot_spots.rst
+COMPACT_HOTSPOTS := runs/r25_compact_ir_hot_spots.rst
 
 .PHONY: handoff
 handoff:
