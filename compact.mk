@@ -42,7 +42,7 @@ endif
 endif
 
 # checks of the part alone, which make signoff runs after the sign-offs
-COMPACT_CHECKS := compact-equiv compact-issue-proof-fault compact-power compact-macro-power compact-spares compact-area
+COMPACT_CHECKS := compact-equiv compact-rtl-equiv compact-issue-proof-fault compact-power compact-macro-power compact-spares compact-area
 
 ifneq ($(BUILD),$(COMPACT_BUILD))
 .PHONY: compact-sources compact compact-gds compact-views compact-equiv compact-views-commit
