@@ -512,7 +512,7 @@ release 1.1, and lies in ``signoff/wfu_compact_bumps.toml``. The power grid is
 that of release 1.1 on the smaller core.
 
 The part's ``clk`` tree is its own. A chip that takes the part balances to
-its figures below (clock check on the final database of run r23):
+its figures below (clock check on the final database of run r25):
 
 .. list-table::
    :header-rows: 1
@@ -523,27 +523,27 @@ its figures below (clock check on the final database of run r23):
      - TT
      - FF
    * - minimum
-     - 207.4
-     - 151.3
-     - 119.3
+     - 216.0
+     - 159.7
+     - 128.0
    * - mean
-     - 214.8
-     - 157.8
-     - 125.8
+     - 226.5
+     - 166.9
+     - 133.8
    * - maximum
-     - 240.3
-     - 177.3
-     - 141.8
+     - 254.7
+     - 187.4
+     - 149.9
    * - 350 ps less the mean
-     - 135.2
-     - 192.2
-     - 224.2
+     - 123.5
+     - 183.1
+     - 216.2
 
 Where a neighbour sits at the 350 ps cap, the chip's tree must reach the
-part's ``clk`` pin 135.2 ps later than the neighbour's clock pin at SS, and
-192.2 ps and 224.2 ps later at TT and FF.
+part's ``clk`` pin 123.5 ps later than the neighbour's clock pin at SS, and
+183.1 ps and 216.2 ps later at TT and FF.
 
-For the chip's power budget, the sign-off's power analysis of run r24 gives
+For the chip's power budget, the sign-off's power analysis of run r25 gives
 the part's figures below, with the register files at the kit's placeholder
 power plus the requirements' figures, as for the low-power part.
 
@@ -556,13 +556,13 @@ power plus the requirements' figures, as for the low-power part.
      - Register files
      - Standard cells
    * - virus run, sign-off window
-     - 59.036
-     - 51.079
-     - 7.957
+     - 58.998
+     - 51.081
+     - 7.917
    * - typical run (``random``, seed 1, whole run)
-     - 56.180
-     - 51.040
-     - 5.140
+     - 55.870
+     - 51.041
+     - 4.829
    * - low-power part, virus run
      - 59.054
      - 51.080
@@ -596,13 +596,13 @@ these places (centre of the group's cells, in um from the die's origin):
      - x
      - y
    * - 00
-     - 13.9
-     - 11.9
+     - 13.8
+     - 11.7
    * - 01
-     - 34.0
+     - 34.1
      - 11.5
    * - 02
-     - 60.2
+     - 60.3
      - 11.6
    * - 03
      - 83.3
@@ -611,80 +611,80 @@ these places (centre of the group's cells, in um from the die's origin):
      - 109.4
      - 11.5
    * - 05
-     - 130.0
-     - 11.6
+     - 129.9
+     - 11.7
    * - 06
      - 13.7
-     - 30.4
+     - 30.2
    * - 07
-     - 34.1
+     - 34.3
      - 30.2
    * - 08
-     - 60.2
-     - 30.4
+     - 60.8
+     - 30.1
    * - 09
      - 83.4
-     - 30.2
+     - 30.5
    * - 10
-     - 109.4
-     - 30.2
+     - 109.5
+     - 30.4
    * - 11
-     - 129.7
-     - 30.2
+     - 129.9
+     - 30.1
    * - 12
-     - 14.0
+     - 13.6
      - 48.9
    * - 13
      - 37.1
-     - 48.9
+     - 49.1
    * - 14
-     - 60.2
+     - 60.3
      - 48.7
    * - 15
-     - 83.4
-     - 48.9
+     - 83.2
+     - 48.7
    * - 16
-     - 106.6
+     - 106.7
      - 49.0
    * - 17
-     - 129.6
-     - 48.7
+     - 129.8
+     - 48.9
    * - 18
-     - 13.7
-     - 67.1
-   * - 19
-     - 36.7
+     - 13.6
      - 67.2
+   * - 19
+     - 36.9
+     - 67.1
    * - 20
      - 60.5
-     - 67.4
+     - 67.2
    * - 21
-     - 82.9
+     - 83.0
      - 67.2
    * - 22
-     - 106.5
-     - 67.2
-   * - 23
-     - 129.8
+     - 106.6
      - 67.1
+   * - 23
+     - 129.9
+     - 67.0
    * - 24
-     - 13.8
-     - 86.0
+     - 13.7
+     - 85.9
    * - 25
-     - 37.0
-     - 86.1
+     - 36.7
+     - 86.0
    * - 26
-     - 60.6
+     - 60.5
      - 85.9
    * - 27
-     - 83.1
-     - 86.0
-   * - 28
-     - 106.6
-     - 86.0
-   * - 29
-     - 129.8
+     - 83.0
      - 85.9
+   * - 28
+     - 106.4
+     - 85.9
+   * - 29
+     - 129.5
+     - 86.0
 
 Estimates
 ---------

@@ -307,3 +307,16 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 48,218
      - 7,089
+   * - `r25 <r25_compact_power.rst>`_
+     - 322790e
+     - compact part, typical-run power: six layouts with clock gates in the
+       issue, lookup, commit and register units; the issue port's gate alone
+       kept (layout E, whole sign-off PASS); ECO stage fill mended; review
+       rows C5 to C8
+     - +25.8 (sign-off)
+     - 0
+     - +10.0
+     - 20
+     - 0
+     - 48,699
+     - 7,097
