@@ -228,5 +228,5 @@ Unchecked
 ---------
 
 Layouts B to D and F were not signed off, and only A and E had a whole
-sign-off. Typical power of B and C was not measured. The proof of the gates
-in D and F was not written, since neither was kept.
+sign-off. Typical power of B and C was not measured. The gates of D and F
+have no proof in the project, since neither layout was kept.
