@@ -320,3 +320,15 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 48,699
      - 7,097
+   * - `r26 <r26_release_1_4.rst>`_
+     - f638842
+     - release 1.4 again: clean rebuild of all five builds, SIGNOFF PASS for
+       each and for the compact part's release run, hand-off; four DEF and
+       GDS equal to r19, the compact part's to r25
+     - +25.8 (compact)
+     - 0
+     - +10.0
+     - 20
+     - 0
+     - 48,699
+     - 7,097
