@@ -115,3 +115,5 @@ CI
 ``.ci/run`` on a fresh clone of commit ec7e0db with an empty ``HOME`` passed
 all eight steps in 616 s, the compact part's lock, design and bench checks
 among them.
+It passed again in 536 s on commit f29700f, which adds only this record, an
+index row and the README's release section.
