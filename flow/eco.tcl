@@ -109,16 +109,8 @@ puts "eco: $added cells added, $changed resized or moved, $removed removed, [dic
 global_route -end_incremental
 
 # fill and detailed route
-# The threshold-voltage stage leaves rvt cells, and a gap beside one takes an rvt filler only.
-set fillers {}
-foreach flavour {L SL R} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
+# The threshold-voltage stage may have left rvt cells, and a gap beside one takes an rvt filler.
+fill_rows {L SL R}
 route_detail $reports/eco_drc.rpt
 
 # extracted timing after the changes

@@ -120,10 +120,11 @@ proc check_supply {args} {
 # fill
 # Decaps and fillers close every row. They go in ahead of detailed routing, so that the router
 # sees the decaps' metal and no wire has to move for them afterwards. Each threshold flavour
-# has its own implant, so each gets fillers of its own kind.
-proc fill_rows {} {
+# has its own implant, so each gets fillers of its own kind. A database that the
+# threshold-voltage stage has passed holds rvt cells too, and its fill needs R among the flavours.
+proc fill_rows {{flavours {L SL}}} {
   set fillers {}
-  foreach flavour {L SL} {
+  foreach flavour $flavours {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
       lappend fillers ${cell}_ASAP7_75t_$flavour
     }
