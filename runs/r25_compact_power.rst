@@ -143,7 +143,7 @@ Layout E's ECO stage had work for the first time on a threshold-voltage
 recovered database: four slew violations, four resized cells, eight nets to
 reroute. Its fill then stopped, because the filler list held LVT and SLVT
 cells only, and a gap beside an RVT cell takes an RVT filler. The stage now
-fills with all three flavours (``flow/eco.tcl``). The stage passes the
+fills with all three flavours (``fill_rows {L SL R}`` in ``flow/eco.tcl``). The stage passes the
 released builds' databases unchanged, and the compact part of run r24
 rebuilt with the mended stage to the same DEF and GDS.
 
