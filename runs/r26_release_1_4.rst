@@ -116,4 +116,7 @@ CI
 all eight steps in 616 s, the compact part's lock, design and bench checks
 among them.
 It passed again in 536 s on commit f29700f, which adds only this record, an
-index row and the README's release section.
+index row and the README's release section, but that run's ``HOME`` still
+held ``.local`` and ``.rustup`` from the first run. On commit 05382b7, after
+the ECO stage's fill was shared with the other stages (f197b24), it passed
+in 540 s with a new, empty ``HOME``.
