@@ -1201,3 +1201,57 @@ logic through a spare NOR gate (the library's scan flops have no
 asynchronous reset), and either leaves it off the chains or breaks the
 nearest chain between two flops and routes the scan input and output through
 it, with its scan enable on the ``scan_en`` net.
+
+Metal fix: gate defeature bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixed compact part is the compact part of release 1.4 with one control bit
+added in metal, so that the late clock gate of the issue port can be turned
+off in the field. Its function, ports, pins, outline, rates, selector lag and
+latencies are those of release 1.4, and every base layer (diffusion, poly,
+implants, cell boundary) is unchanged. The fix is built from spare cells
+alone and is called release 1.5.
+
+.. list-table:: Register changes of the fixed part
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Field
+     - Reset
+     - Behaviour
+   * - ``CTRL`` bit 3 ``PORT_GATE_OFF``, read/write
+     - 0
+     - 0: the issue port's data flops load only before a cycle with
+       ``port_valid`` set, as in release 1.4. 1: they load in every cycle, as
+       in the low-power part.
+   * - ``PARAMS.REVISION`` (bits 27:24), read only
+     - 3
+     - 1 on the compact part of release 1.4, the low-power part and release
+       1.1. A value of 3 or more tells software that ``PORT_GATE_OFF`` exists.
+
+``PORT_GATE_OFF`` changes power, never function. The port's outputs are the
+same, cycle for cycle, for either value and for any sequence of writes,
+because a port flop that the gate skips holds a value that no port reads.
+
+A write to ``CTRL`` sets the bit at the same ``clk`` edge as the other ``CTRL``
+bits, at the end of the cycle in which the register block takes the request.
+From the next cycle the bit is ORed into the enable of ``u_port_clock_gate``,
+so the first port load that it adds is at the second ``clk`` edge after the
+take. A core reset clears the bit in its first synchronized cycle and holds it
+at 0 until the reset is released, so the gate behaves as in release 1.4 from
+the first cycle after reset. A fabric reset alone leaves the bit unchanged. A
+write in flight when ``hresetn`` falls takes effect or not, as for every other
+register. The first write after either reset ends takes effect like any
+other: after a core reset the register block can take it two ``clk`` cycles
+after the release at the earliest, and after a fabric reset alone its address
+phase may lie in the first ``hclk`` cycle. Revision 2 is not used, because the fix
+sets only the one ``REVISION`` bit that was 0 and leaves the read path of the
+other bits as it was.
+
+The bit's flop is a spare flop on the nearest leaf of the ``clk`` tree, reset
+through spare gates from the synchronized core reset, loaded from the
+register block's ``CTRL`` write decode and write data, and read back through
+the existing read-data path. Two spare gates near ``u_port_clock_gate`` form
+the enable. The flop joins the nearest scan chain, with its scan enable on
+``scan_en``. The spare groups used, the connections, the nets rerouted and
+the timing of the new paths are given in the gate defeature plan.
