@@ -495,6 +495,9 @@ include lp.mk
 # compact part of release 1.4
 include compact.mk
 
+# metal fix of the compact part, release 1.5
+include compact_fix.mk
+
 # tests outside the sign-off's bench: hand mutants, counter wrap, the part's clock enables
 include tests/mutants.mk
 include tests/lp_enable.mk

@@ -1,0 +1,70 @@
+# metal fix of the compact part: the issue-port gate's defeature bit and revision 3, release 1.5
+# The fix's RTL, model and testbench changes are patches on a copy of the compact part's
+# sources. The layout reconnects spare cells of the compact part's final database and routes
+# only the nets it touched, so every base layer stays as released.
+FIX := port_gate_off
+FIX_DIR := eco/$(FIX)
+FIX_CONFIG := $(DESIGN)_compact_eco1
+FIX_BUILD := build/$(FIX_CONFIG)
+FIX_SRC := $(FIX_BUILD)/src
+FIX_PATCHES := $(sort $(wildcard $(FIX_DIR)/*.patch))
+
+# The fixed part's folder is built by the generic rules above for its merged layout, views and
+# checks, by a call of make with BUILD set to it and its own files marked as made.
+FIX_MADE := $(addprefix -o $(FIX_BUILD)/,synth.v final.odb final.def final.v final.spef)
+FIX_LEVEL := BUILD=$(FIX_BUILD) DESIGN_JSON=$(FIX_SRC)/design.json SDC_DIR=constraints VT_RECOVERY=1 \
+  SIGNOFF_CONFIG=$(FIX_CONFIG) IR_REGIONS=4x3 $(FIX_MADE)
+FIX_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FIX_SRC)/design.json"))["files"]))')
+
+ifneq ($(BUILD),$(FIX_BUILD))
+.PHONY: fix-sources fix-synth fix-layout fix-gds fix-views
+
+fix-sources: $(FIX_SRC)/design.json
+
+$(FIX_BUILD)/keys/fix_sources: FORCE
+	@$(call content_key,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(FIX_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(FIX_PATCHES))
+
+# patched copy: release 1.1's patches, the low-power part's, the compact part's, then the fix's
+$(FIX_SRC)/design.json: $(FIX_BUILD)/keys/fix_sources
+	$(call patched_copy,$(FIX_SRC),$(ECO_SOURCES),$(ECO_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(FIX_PATCHES))
+
+# whole netlist of the patched RTL, the reference of the equivalence proofs
+fix-synth: $(FIX_BUILD)/synth.v
+
+$(FIX_BUILD)/keys/fix_synth: $(FIX_SRC)/design.json FORCE
+	@$(call content_key,$@,$(FIX_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,SETS=$(SETS) $(TOOL_SETTINGS))
+
+$(FIX_BUILD)/synth.v: $(FIX_BUILD)/keys/fix_synth
+	mkdir -p $(FIX_BUILD)/logs $(FIX_BUILD)/reports
+	SETS=$(SETS) SYNTH_FILES="$(FIX_RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(FIX_BUILD) \
+	SYNTH_REPORTS=$(FIX_BUILD)/reports SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTHESIZE) > $(FIX_BUILD)/logs/synth.log 2>&1 || { tail -20 $(FIX_BUILD)/logs/synth.log; exit 1; }
+
+# metal-only change on the compact part's final database
+# The stage reconnects spare cells to the taps that it finds by query, routes only the nets it
+# touched, and writes the table of the used spares, which must equal the committed one.
+fix-layout: $(FIX_BUILD)/final.odb
+
+$(FIX_BUILD)/keys/fix_layout: $(COMPACT_BUILD)/final.odb FORCE
+	@$(call content_key,$@,$(COMPACT_BUILD)/final.odb $(COMPACT_BUILD)/final.spef $(FUNC_SDC) flow/setup.tcl \
+	  flow/clock_report.tcl $(FIX_DIR)/layout.tcl,THREADS=$(BACKEND_THREADS) $(TOOL_SETTINGS))
+
+$(FIX_BUILD)/final.odb $(FIX_BUILD)/final.def $(FIX_BUILD)/final.v $(FIX_BUILD)/final.spef &: $(FIX_BUILD)/keys/fix_layout
+	mkdir -p $(FIX_BUILD)/logs $(FIX_BUILD)/reports
+	START_DB=$(COMPACT_BUILD)/final.odb START_SPEF=$(COMPACT_BUILD)/final.spef SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
+	STAGE_DB=$(FIX_BUILD)/final.odb STAGE_DEF=$(FIX_BUILD)/final.def STAGE_NETLIST=$(FIX_BUILD)/final.v \
+	STAGE_SPEF=$(FIX_BUILD)/final.spef STAGE_REPORTS=$(FIX_BUILD)/reports \
+	$(LAYOUT) $(FIX_DIR)/layout.tcl > $(FIX_BUILD)/logs/layout.log 2>&1 || { tail -20 $(FIX_BUILD)/logs/layout.log; exit 1; }
+	grep -E '^(fix|spare group|core reset|clock|scan|register take|no register|address|no read|CTRL write|no CTRL)' \
+	  $(FIX_BUILD)/logs/layout.log
+
+# merged layout and views of the fixed part
+fix-gds: $(FIX_BUILD)/final.odb
+	$(MAKE) --no-print-directory gds $(FIX_LEVEL)
+
+fix-views: $(FIX_BUILD)/final.odb
+	$(MAKE) --no-print-directory views $(FIX_LEVEL)
+
+endif
+
+-include $(FIX_DIR)/rtl.mk $(FIX_DIR)/bench.mk checks/mask.mk
