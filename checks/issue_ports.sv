@@ -9,6 +9,9 @@ module issue_ports #(
 ) (
   input logic              rst,
   input logic              cg_test,
+`ifdef PORT_GATE_OFF
+  input logic              port_gate_off,
+`endif
   input logic              r_valid,
   input logic              r_direct,
   input logic [IDX_W-1:0]  r_pool,
@@ -65,7 +68,7 @@ module issue_ports #(
     .busy           (ref_busy)
   );
 
-  // gated version, with the test enable free
+  // gated version, with the test enable free, and the defeature bit too where the unit has one
   logic                        new_lane_ren;
   logic [wfu_pkg::LANE_ADDR_W-1:0] new_lane_raddr;
   logic                        new_iss_valid;
@@ -80,6 +83,9 @@ module issue_ports #(
     .clk            (clk),
     .rst            (rst),
     .cg_test        (cg_test),
+`ifdef PORT_GATE_OFF
+    .port_gate_off  (port_gate_off),
+`endif
     .r_valid        (r_valid),
     .r_direct       (r_direct),
     .r_pool         (r_pool),
