@@ -67,4 +67,47 @@ fix-views: $(FIX_BUILD)/final.odb
 
 endif
 
+# checks of the fix alone, which make signoff runs after the sign-offs
+FIX_CHECKS := fix-synth-equal fix-issue-proof-fault fix-mutants fix-spares fix-mask fix-power
+
+# table of the used spares
+# The layout stage writes the table from the connections it made; it must equal the committed
+# one, which the spare check then holds the final database to.
+FIX_SPARES := $(FIX_DIR)/spares.tsv
+
+.PHONY: fix-spares fix-mask fix-power fix-typical fix-typical-gate-off fix-synth-equal
+fix-spares: $(FIX_BUILD)/final.odb
+	diff $(FIX_SPARES) $(FIX_BUILD)/reports/spares.tsv
+	$(MAKE) --no-print-directory spare-check-faults SPARE_DEF=$(FIX_BUILD)/final.def SPARE_OUT=$(FIX_BUILD)/spare \
+	  SPARE_USED=$(FIX_SPARES)
+
+# masks that the fix changes, against the compact part's final GDS
+fix-mask: $(FIX_BUILD)/final.gds $(COMPACT_BUILD)/final.gds
+	$(MAKE) --no-print-directory mask-report mask-report-fault MASK_FROM=$(COMPACT_BUILD)/final.gds \
+	  MASK_TO=$(FIX_BUILD)/final.gds MASK_OUT=$(FIX_BUILD)/checks/mask
+
+# The fixed part's RTL with the bit at 0 must be the compact part's at the ports, so its whole
+# netlist from synthesis, with the bit's register removed, is not compared here; the sign-off's
+# equivalence checks prove the final netlist against the fixed RTL instead. This step only shows
+# that synthesis of the fixed RTL has the bit's register.
+fix-synth-equal: $(FIX_BUILD)/synth.v
+	grep -q 'u_regs.port_gate_off_bit' $(FIX_BUILD)/synth.v
+
+# typical power with the bit at 0 and at 1, each with its own --out
+# Neither is a target; both are reported beside the compact part's typical run.
+fix-typical: $(FIX_BUILD)/final.odb
+	signoff run signoff/$(DESIGN)_power_typical.toml -j $(THREADS) -D build=$(FIX_BUILD) --only power \
+	  --out build/signoff-typical-$(FIX_CONFIG) > build/signoff-typical-$(FIX_CONFIG).log 2>&1
+	python3 checks/signoff_result.py build/signoff-typical-$(FIX_CONFIG)/report.json PARTIAL
+
+fix-typical-gate-off: $(FIX_BUILD)/final.odb
+	signoff run signoff/$(DESIGN)_power_typical_gate_off.toml -j $(THREADS) -D build=$(FIX_BUILD) --only power \
+	  --out build/signoff-typical-gate-off-$(FIX_CONFIG) > build/signoff-typical-gate-off-$(FIX_CONFIG).log 2>&1
+	python3 checks/signoff_result.py build/signoff-typical-gate-off-$(FIX_CONFIG)/report.json PARTIAL
+
+fix-power: fix-typical fix-typical-gate-off
+	python3 checks/power_compare.py "compact part=build/signoff-typical-$(COMPACT_CONFIG)" \
+	  "fixed part, bit at 0=build/signoff-typical-$(FIX_CONFIG)" "fixed part, bit at 1=build/signoff-typical-gate-off-$(FIX_CONFIG)"
+	python3 checks/power_compare.py "compact part, virus=build/signoff/$(COMPACT_CONFIG)" "fixed part, virus=build/signoff/$(FIX_CONFIG)"
+
 -include $(FIX_DIR)/rtl.mk $(FIX_DIR)/bench.mk checks/mask.mk
