@@ -13,7 +13,7 @@ FIX_PATCHES := $(sort $(wildcard $(FIX_DIR)/*.patch))
 # checks, by a call of make with BUILD set to it and its own files marked as made.
 FIX_MADE := $(addprefix -o $(FIX_BUILD)/,synth.v final.odb final.def final.v final.spef)
 FIX_LEVEL := BUILD=$(FIX_BUILD) DESIGN_JSON=$(FIX_SRC)/design.json SDC_DIR=constraints VT_RECOVERY=1 \
-  SIGNOFF_CONFIG=$(FIX_CONFIG) IR_REGIONS=4x3 $(FIX_MADE)
+  SIGNOFF_CONFIG=$(FIX_CONFIG) IR_REGIONS=4x3 SCAN_USED=$(FIX_DIR)/spares.tsv $(FIX_MADE)
 FIX_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FIX_SRC)/design.json"))["files"]))')
 
 ifneq ($(BUILD),$(FIX_BUILD))

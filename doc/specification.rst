@@ -1244,14 +1244,14 @@ write in flight when ``hresetn`` falls takes effect or not, as for every other
 register. The first write after either reset ends takes effect like any
 other: after a core reset the register block can take it two ``clk`` cycles
 after the release at the earliest, and after a fabric reset alone its address
-phase may lie in the first ``hclk`` cycle. Revision 2 is not used, because the fix
-sets only the one ``REVISION`` bit that was 0 and leaves the read path of the
-other bits as it was.
+phase may lie in the first ``hclk`` cycle. Revision 2 is not used, because the
+fix sets bit 25 alone and leaves the read path of bit 24, which the counters
+share, as it was.
 
 The bit's flop is a spare flop on the nearest leaf of the ``clk`` tree, reset
 through spare gates from the synchronized core reset, loaded from the
 register block's ``CTRL`` write decode and write data, and read back through
-the existing read-data path. Two spare gates near ``u_port_clock_gate`` form
-the enable. The flop joins the nearest scan chain, with its scan enable on
+the existing read-data path. A spare NAND gate near ``u_port_clock_gate``
+forms the enable, fed through a spare buffer of the bit's group. The flop joins the nearest scan chain, with its scan enable on
 ``scan_en``. The spare groups used, the connections, the nets rerouted and
 the timing of the new paths are given in the gate defeature plan.

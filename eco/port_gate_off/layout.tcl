@@ -357,10 +357,17 @@ proc net_for {name} {
   if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
   return $net
 }
+# The spare gates are dont_touch so that repair leaves them alone, and the database refuses a
+# connection change on such a cell. The mark is lifted for the change and set again after it.
 set used {}
+set marked {}
 foreach {group role pins} $connections {
   set inst [spare $group $role]
   lappend used $inst
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend marked $inst
+  }
   foreach {pin name} $pins {
     set iterm [$inst findITerm $pin]
     touch [$iterm getNet]
@@ -380,6 +387,9 @@ foreach {inst pin name} [list $read_flop(3) D rdata3_next $read_flop(25) D rdata
   touch [$iterm getNet]
   $iterm disconnect
   $iterm connect [net_for $name]
+}
+foreach inst $marked {
+  $inst setDoNotTouch 1
 }
 global_connect
 
@@ -437,16 +447,18 @@ timing_summary after
 report_clock_sinks clk {ss tt ff}
 
 # new paths at SS and FF
+# The scan links are timed here in the functional mode, where scan_en is free; the shift mode's
+# own timing is in the path reports of the final database.
 foreach {corner check} {ss max ff min} {
   set channel [open $reports/fix_paths_$corner.txt w]
-  foreach {label from through to} [list \
-      "write data to the bit" "" port_gate_off_next "" \
-      "bit to the gate enable" "" port_gate_enable "" \
-      "bit to the read data" "" rdata3_next "" \
-      "revision to the read data" "" rdata25_next "" \
-      "scan shift into the chain" "" port_gate_off_n ""] {
-    set paths [find_timing_paths -path_delay $check -corner $corner -through [get_nets $through] -group_path_count 1]
-    foreach path $paths {
+  foreach {label option object} [list \
+      "write data and decode to the bit" -through [get_nets port_gate_off_next] \
+      "bit to the gate enable" -through [get_nets port_gate_enable] \
+      "bit to the read data" -through [get_nets rdata3_next] \
+      "revision to the read data" -through [get_nets rdata25_next] \
+      "scan link into the bit" -to [get_pins [$flop getName]/SI] \
+      "scan link out of the bit" -to [get_pins [plain $link]/SI]] {
+    foreach path [find_timing_paths -path_delay $check -corner $corner $option $object -group_path_count 1] {
       set line [format "%s at %s: %s slack %.1f ps, from %s to %s" $label $corner $check [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
       puts $line
@@ -454,7 +466,7 @@ foreach {corner check} {ss max ff min} {
     }
   }
   close $channel
-  report_checks -corner $corner -path_delay $check -through [get_nets {port_gate_off_next port_gate_enable rdata3_next rdata25_next port_gate_off_n}] \
+  report_checks -corner $corner -path_delay $check -through [get_nets {port_gate_off_next port_gate_enable rdata3_next rdata25_next}] \
     -group_path_count 8 -fields {slew cap fanout} -digits 1 > $reports/fix_report_$corner.txt
 }
 report_design_area

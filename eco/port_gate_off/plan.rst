@@ -125,7 +125,9 @@ from it. Group 6 gives its flop, AO22, AO21, BUF, four of its six NOR2, one of
 its six NAND2 and two of its three INV, and group 2 one NAND2. The other 28
 groups stay whole, and both used groups keep free cells, so the count and
 reach of the free spares hold. The tie cells stay in place, each driving the
-inputs that are still free.
+inputs that are still free. The spare gates are ``dont_touch``, which the
+database also applies to connection changes, so the stage lifts the mark on
+the used gates for the change and sets it again after it.
 
 The flop joins the chain between ``rdata[22]`` and ``rdata[20]``, all three on
 leaf 27, so the shift path stays on one leaf and needs no delay cell. The chain
@@ -139,8 +141,8 @@ The new nets add about 117 um of wire by half-perimeter, 64.5 um of it on
 ``port_gate_off_far_n`` from group 6 to group 2 and 17.0 um on
 ``port_gate_enable`` to the gate. The taps add branches of 1 to 54 um to their
 nets, the longest on ``valid_n``. The leaf buffer of leaf 27 takes 0.46 fF more
-from the flop's clock pin, against seven flops already, so the leaf's
-insertion moves by well under a picosecond.
+from the flop's clock pin, against seven flops already, and its net gains a
+short branch, so the leaf's insertion moves by about a picosecond.
 
 .. list-table:: Slack before the fix and estimate after it (run r26's database, the flow's extraction)
    :header-rows: 1
