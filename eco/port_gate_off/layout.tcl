@@ -396,7 +396,7 @@ global_connect
 # every pin of a used spare is on a net, and no new net is left without a driver or load
 foreach inst $used {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] eq "NULL"} {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
       error "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
     }
   }
@@ -413,10 +413,11 @@ foreach net [dict values $touched] {
 
 # table of the used spares
 set channel [open $reports/spares.tsv w]
+puts $channel "# used spares of the gate defeature fix, written by its layout stage (eco/port_gate_off/layout.tcl)"
 puts $channel "cell\tpin\tnet"
 foreach inst $used {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     puts $channel "[$inst getName]\t[[$iterm getMTerm] getName]\t[plain [$iterm getNet]]"
   }
 }
