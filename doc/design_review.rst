@@ -26,6 +26,12 @@ section), before the part's second sign-off; the review found no port that
 differs from the low-power part's in a four-state run of 20,000 cycles with
 resets, back-to-back and mixed direct records and a random test enable, and
 no other reader of the gated flops.
+F1 to F4 come from the review of the gate defeature fix (the specification
+section, the plan and the layout stage), before its first layout run r27; on
+a copy of the stage with F1 mended, the review found setup and hold met on
+every new path, the bit's reset value, revision 3 and both first writes after
+the resets right in a gate-level run, the tie cells' loads down to 14 pins at
+most, no cell moved and no filler changed.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +296,7 @@ no other reader of the gated flops.
      - low
      - None: the memory test is frozen RTL. The fault stays as a listed miss
        (``tb/faults/regfile_bridge_41_39.patch``).
-     - none (listed in the README)
+     - none (listed in Releases and parts, section Known weaknesses)
 
    * - C1
      - The compact part's pin order script gave every north place out again
@@ -365,6 +371,42 @@ no other reader of the gated flops.
      - low
      - The plan says a fifth and 2.2%.
      - the sign-off's IR check and ``make ir-list`` on the part
+   * - F1
+     - The spare gates are ``dont_touch``, and the database refuses to
+       disconnect a pin of such a cell (``spare_g06_ao22/A1``), so the layout
+       stage stopped at its second connection and no fixed database could be
+       made.
+     - high
+     - The stage lifts the mark on the used gates for the change and sets it
+       again after it. The plan says so.
+     - ``make fix-layout`` (run r27: 12 spares used, no router marker)
+   * - F2
+     - The specification said that two spare gates near the port's clock gate
+       form the enable, where one NAND gate there and a buffer in the bit's
+       group 64.5 um away do, and that the fix sets the one ``REVISION`` bit
+       that was 0, where revision 1 leaves three bits at 0.
+     - low
+     - The specification names the NAND gate and the buffer, and bit 25.
+     - the specification
+   * - F3
+     - The four-state check ran reset alone and looked only at ports, so a
+       netlist whose bit has no reset (``spare_g06_nor0/B`` on its tie net)
+       passed it, with the gate's enable unknown for the whole run.
+     - medium
+     - The four-state testbench reads ``CTRL`` over AHB after the reset and
+       requires 0x7 with no unknown bit, on every build.
+     - ``make fourstate``; the copy without the reset fails with ``CTRL reads
+       0000000X`` (run r27)
+   * - F4
+     - The stage reported the bit's path to the gate enable as the scan link
+       and never timed the link into the spare flop, and the fixed build's
+       scan check did not read the spare table, so the used flop would have
+       counted as a free spare.
+     - low
+     - The stage reports both links by their scan input pins, and the fixed
+       build's scan check reads the spare table.
+     - the stage's path lines (hold +22.7 and +19.3 ps at FF in run r27) and
+       ``make scan-sim`` on the fixed part
 
 Four rules were added without a failing case. Each reset has a minimum width
 (eight ``clk`` and four ``hclk`` cycles), so the bridge always sees a core

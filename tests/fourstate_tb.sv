@@ -20,6 +20,9 @@ module fourstate_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
+  logic         hsel = 1'b0;
+  logic [1:0]   htrans = 2'b00;
+  logic [31:0]  ctrl_value;
   logic [15:0]  scan_out;
   int           core_cycle;
   int           fabric_cycle;
@@ -43,11 +46,11 @@ module fourstate_tb;
     .iss_credit      (1'b0),
     .hclk            (hclk),
     .hresetn         (hresetn),
-    .ahb_hsel        (1'b0),
-    .ahb_haddr       ('0),
-    .ahb_htrans      ('0),
+    .ahb_hsel        (hsel),
+    .ahb_haddr       (12'h000),
+    .ahb_htrans      (htrans),
     .ahb_hwrite      (1'b0),
-    .ahb_hsize       ('0),
+    .ahb_hsize       (3'b010),
     .ahb_hwdata      ('0),
     .ahb_hready      (1'b1),
     .ahb_hreadyout   (ahb_hreadyout),
@@ -100,6 +103,20 @@ module fourstate_tb;
     @(negedge clk);
     rst_n = 1'b1;
     repeat (RUN_CYCLES) @(negedge clk);
+
+    // CTRL read
+    // The control bits reach the rest of the core only through clock gates and enables, so one
+    // left unknown after reset shows at no other output.
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    while (ahb_hreadyout !== 1'b1) @(negedge hclk);
+    ctrl_value = ahb_hrdata;
+    checked++;
+    if (ahb_hresp !== 1'b0 || ctrl_value !== 32'h7) report($sformatf("CTRL reads %h with response %b after reset", ctrl_value, ahb_hresp));
     if (errors == 0 && checked > 0) begin
       $display("PASS four-state: no unknown control output and zero issue data in %0d checked cycles", checked);
     end else begin
