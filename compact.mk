@@ -140,30 +140,30 @@ runs/r25_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_pictur
 	python3 flow/floorplan_picture.py --def $(COMPACT_BUILD)/final.def \
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --spares 'spare_g(\d+)_' --out $@
 
-# hand-off of release 1.4: the low-power part as the 900 MHz part in the slot of release 1.1,
-# the 1.0 GHz grade, and the compact part in its own slot, each in a folder of its own with its
-# manifest, and the release's manifest over the three
+# hand-off of release 1.5: the low-power part as the 900 MHz part in the slot of release 1.1,
+# the 1.0 GHz grade, and the compact part with its metal fix in the compact part's slot, each in
+# a folder of its own with its manifest, and the release's manifest over the three
 # The IR lists are taken again from the sign-off run that is handed over, which may be a
 # release run made after make signoff.
 HANDOFF_ROOT := build/handoff
 HANDOFF_GRADES := 900mhz 1ghz compact
 LP_HOTSPOTS := runs/r18_lp_ir_hot_spots.rst
-COMPACT_HOTSPOTS := runs/r25_compact_ir_hot_spots.rst
+FIX_HOTSPOTS := runs/r27_fix_ir_hot_spots.rst
 
 .PHONY: handoff
 handoff:
 	rm -rf $(HANDOFF_ROOT)
 	$(MAKE) --no-print-directory ir-list $(LP_LEVEL) IR_RUN=build/signoff/$(LP_CONFIG)
 	$(MAKE) --no-print-directory handoff-folder $(LP_LEVEL) HANDOFF=$(HANDOFF_ROOT)/900mhz \
-	  HANDOFF_RUN=build/signoff/$(LP_CONFIG) HANDOFF_RELEASE=1.4 HANDOFF_HOTSPOTS=$(LP_HOTSPOTS)
+	  HANDOFF_RUN=build/signoff/$(LP_CONFIG) HANDOFF_RELEASE=1.5 HANDOFF_HOTSPOTS=$(LP_HOTSPOTS)
 	$(MAKE) --no-print-directory ir-list $(GRADE_LEVEL) IR_RUN=build/signoff/$(GRADE_CONFIG)
 	$(MAKE) --no-print-directory handoff-folder $(GRADE_LEVEL) HANDOFF=$(HANDOFF_ROOT)/1ghz \
-	  HANDOFF_RUN=build/signoff/$(GRADE_CONFIG) HANDOFF_RELEASE=1.4 HANDOFF_HOTSPOTS=$(GRADE_HOTSPOTS)
-	$(MAKE) --no-print-directory ir-list $(COMPACT_LEVEL) IR_RUN=build/signoff/$(COMPACT_CONFIG)
-	$(MAKE) --no-print-directory handoff-folder $(COMPACT_LEVEL) HANDOFF=$(HANDOFF_ROOT)/compact \
-	  HANDOFF_RUN=build/signoff/$(COMPACT_CONFIG) HANDOFF_RELEASE=1.4 HANDOFF_HOTSPOTS=$(COMPACT_HOTSPOTS) \
+	  HANDOFF_RUN=build/signoff/$(GRADE_CONFIG) HANDOFF_RELEASE=1.5 HANDOFF_HOTSPOTS=$(GRADE_HOTSPOTS)
+	$(MAKE) --no-print-directory ir-list $(FIX_LEVEL) IR_RUN=build/signoff/$(FIX_CONFIG)
+	$(MAKE) --no-print-directory handoff-folder $(FIX_LEVEL) HANDOFF=$(HANDOFF_ROOT)/compact \
+	  HANDOFF_RUN=build/signoff/$(FIX_CONFIG) HANDOFF_RELEASE=1.5 HANDOFF_HOTSPOTS=$(FIX_HOTSPOTS) \
 	  HANDOFF_BUMPS=signoff/$(COMPACT_CONFIG)_bumps.toml
-	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --release 1.4 --out $(HANDOFF_ROOT)/MANIFEST.tsv \
+	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --release 1.5 --out $(HANDOFF_ROOT)/MANIFEST.tsv \
 	  $(HANDOFF_GRADES)
 
 endif

@@ -68,30 +68,33 @@ fix-views: $(FIX_BUILD)/final.odb
 endif
 
 # checks of the fix alone, which make signoff runs after the sign-offs
-FIX_CHECKS := fix-synth-equal fix-issue-proof-fault fix-mutants fix-spares fix-mask fix-power
+FIX_CHECKS := fix-issue-proof-fault fix-mutants fix-spares fix-floorplan-fault fix-mask fix-power
 
 # table of the used spares
 # The layout stage writes the table from the connections it made; it must equal the committed
 # one, which the spare check then holds the final database to.
 FIX_SPARES := $(FIX_DIR)/spares.tsv
 
-.PHONY: fix-spares fix-mask fix-power fix-typical fix-typical-gate-off fix-synth-equal
+.PHONY: fix-spares fix-mask fix-power fix-typical fix-typical-gate-off
 fix-spares: $(FIX_BUILD)/final.odb
 	diff $(FIX_SPARES) $(FIX_BUILD)/reports/spares.tsv
 	$(MAKE) --no-print-directory spare-check-faults SPARE_DEF=$(FIX_BUILD)/final.def SPARE_OUT=$(FIX_BUILD)/spare \
 	  SPARE_USED=$(FIX_SPARES)
 
+# The floorplan check tells spare flops by the table too; a copy of the fixed database with a
+# functional flop's clock on a tie net must fail it.
+.PHONY: fix-floorplan-fault
+fix-floorplan-fault: $(FIX_BUILD)/final.odb
+	mkdir -p $(FIX_BUILD)/faults
+	python3 tests/cases/tie_def_clock.py $(FIX_BUILD)/final.def $(FIX_BUILD)/faults/tied_clock.def
+	! python3 checks/floorplan_check.py --def $(FIX_BUILD)/faults/tied_clock.def --routed --aspect-ratio $(ASPECT_RATIO) \
+	  --setup flow/setup.tcl --used $(FIX_SPARES) > $(FIX_BUILD)/faults/tied_clock.log
+	grep -E '^FAIL  scan chains +1 scan flops have no clock or a tied one' $(FIX_BUILD)/faults/tied_clock.log
+
 # masks that the fix changes, against the compact part's final GDS
 fix-mask: $(FIX_BUILD)/final.gds $(COMPACT_BUILD)/final.gds
 	$(MAKE) --no-print-directory mask-report mask-report-fault MASK_FROM=$(COMPACT_BUILD)/final.gds \
 	  MASK_TO=$(FIX_BUILD)/final.gds MASK_OUT=$(FIX_BUILD)/checks/mask
-
-# The fixed part's RTL with the bit at 0 must be the compact part's at the ports, so its whole
-# netlist from synthesis, with the bit's register removed, is not compared here; the sign-off's
-# equivalence checks prove the final netlist against the fixed RTL instead. This step only shows
-# that synthesis of the fixed RTL has the bit's register.
-fix-synth-equal: $(FIX_BUILD)/synth.v
-	grep -q 'u_regs.port_gate_off_bit' $(FIX_BUILD)/synth.v
 
 # typical power with the bit at 0 and at 1, each with its own --out
 # Neither is a target; both are reported beside the compact part's typical run.

@@ -433,21 +433,28 @@ class Floorplan:
         self.report("routing layers", not problems, "; ".join(problems[:5]) if problems else
                     "signals %s, %s carry power only" % (signal, " and ".join(sorted(power_only))))
 
-    # A spare flop has its clock on a tie cell and belongs to no chain until a fix uses it.
-    def is_spare_flop(self, flop):
+    # A spare flop is told by its name, and belongs to no chain until the spare table of a fix
+    # lists it as used.
+    def is_free_spare_flop(self, flop):
+        return self.spare_flops.fullmatch(flop) is not None and flop not in self.used_spares
+
+    def clock_tied(self, flop):
         net = self.pin_net.get((flop, "CLK"))
         source = self.driver(net) if net is not None else None
-        return source is not None and source[0] != "PIN" and self.d["components"][source[0]]["master"].startswith("TIE")
+        return source is None or (source[0] != "PIN" and self.d["components"][source[0]]["master"].startswith("TIE"))
 
     def check_chains(self, expected):
         flops = sorted(n for n, c in self.d["components"].items()
-                       if "SI" in self.masters[c["master"]]["pins"] and not self.is_spare_flop(n))
+                       if "SI" in self.masters[c["master"]]["pins"] and not self.is_free_spare_flop(n))
         if not flops:
             self.report("scan chains", False, "no scan flops in the design")
             return
         loads = self.d["nets"]
         seen = {}
         problems = []
+        tied = [f for f in flops if self.clock_tied(f)]
+        if tied:
+            problems.append("%d scan flops have no clock or a tied one, such as %s" % (len(tied), tied[0]))
         count = 0
         for index in range(expected):
             start = self.d["pins"].get("scan_in[%d]" % index)
@@ -503,11 +510,27 @@ class Floorplan:
             if clocks != wanted:
                 problems.append("chain %d holds flops on %s" % (index, sorted(str(c) for c in clocks)))
             count += 1
+        unlisted = sorted(f for f in seen if self.is_free_spare_flop(f))
+        if unlisted:
+            problems.append("spare flop %s is on chain %d but not in the table of used spares" % (unlisted[0], seen[unlisted[0]]))
         missing = [f for f in flops if f not in seen]
         if missing:
             problems.append("%d scan flops in no chain, such as %s" % (len(missing), missing[0]))
         self.report("scan chains", count == expected and not problems,
                     "; ".join(problems[:5]) if problems else "%d chains over %d flops, the last on hclk" % (count, len(flops)))
+
+
+def read_used(path):
+    cells = set()
+    with open(path) as table:
+        rows = [line.rstrip("\n").split("\t") for line in table if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != ["cell", "pin", "net"]:
+        raise CheckError("%s has no header cell, pin, net" % path)
+    for row in rows[1:]:
+        if len(row) != 3:
+            raise CheckError("%s: unread line %s" % (path, "\t".join(row)))
+        cells.add(row[0])
+    return cells
 
 
 def main():
@@ -525,6 +548,8 @@ def main():
     parser.add_argument("--channel", type=float, default=6.0, help="open core in front of each macro pin edge, um")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--routed", action="store_true", help="a routed DEF, whose fill takes every free site")
+    parser.add_argument("--spares", default=r"spare_g\d+_flop", help="pattern of the spare flops' names")
+    parser.add_argument("--used", help="table of the spares that a fix uses (cell, pin, net)")
     args = parser.parse_args()
 
     try:
@@ -544,6 +569,8 @@ def main():
         if missing:
             raise CheckError("masters without LEF: %s" % ", ".join(missing[:5]))
         plan = Floorplan(design, masters, row_height)
+        plan.spare_flops = re.compile(args.spares)
+        plan.used_spares = read_used(args.used) if args.used else set()
         plan.build_pin_index()
         plan.check_outline(args.aspect_ratio, args.aspect_tolerance)
         plan.check_utilization(args.utilization, args.utilization_tolerance, args.routed)
