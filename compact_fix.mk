@@ -8,12 +8,13 @@ FIX_CONFIG := $(DESIGN)_compact_eco1
 FIX_BUILD := build/$(FIX_CONFIG)
 FIX_SRC := $(FIX_BUILD)/src
 FIX_PATCHES := $(sort $(wildcard $(FIX_DIR)/*.patch))
+FIX_SPARES := $(FIX_DIR)/spares.tsv
 
 # The fixed part's folder is built by the generic rules above for its merged layout, views and
 # checks, by a call of make with BUILD set to it and its own files marked as made.
 FIX_MADE := $(addprefix -o $(FIX_BUILD)/,synth.v final.odb final.def final.v final.spef)
 FIX_LEVEL := BUILD=$(FIX_BUILD) DESIGN_JSON=$(FIX_SRC)/design.json SDC_DIR=constraints VT_RECOVERY=1 \
-  SIGNOFF_CONFIG=$(FIX_CONFIG) IR_REGIONS=4x3 SCAN_USED=$(FIX_DIR)/spares.tsv $(FIX_MADE)
+  SIGNOFF_CONFIG=$(FIX_CONFIG) IR_REGIONS=4x3 SCAN_USED=$(FIX_SPARES) $(FIX_MADE)
 FIX_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FIX_SRC)/design.json"))["files"]))')
 
 ifneq ($(BUILD),$(FIX_BUILD))
@@ -67,13 +68,19 @@ fix-views: $(FIX_BUILD)/final.odb
 
 endif
 
+# picture of the used spares and the new wires on the compact part's floorplan
+.PHONY: fix-picture
+fix-picture: runs/r27_fix_cells.png
+
+runs/r27_fix_cells.png: $(FIX_BUILD)/final.def $(COMPACT_BUILD)/final.def $(FIX_SPARES) $(FIX_DIR)/picture.py flow/floorplan_picture.py
+	python3 $(FIX_DIR)/picture.py --start $(COMPACT_BUILD)/final.def --final $(FIX_BUILD)/final.def --spares $(FIX_SPARES) \
+	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --out $@
+
 # checks of the fix alone, which make signoff runs after the sign-offs
 FIX_CHECKS := fix-issue-proof-fault fix-mutants fix-spares fix-floorplan-fault fix-mask fix-power
 
-# table of the used spares
-# The layout stage writes the table from the connections it made; it must equal the committed
-# one, which the spare check then holds the final database to.
-FIX_SPARES := $(FIX_DIR)/spares.tsv
+# The layout stage writes the table of the used spares from the connections it made; it must
+# equal the committed one, which the spare check then holds the final database to.
 
 .PHONY: fix-spares fix-mask fix-power fix-typical fix-typical-gate-off
 fix-spares: $(FIX_BUILD)/final.odb
