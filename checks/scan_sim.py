@@ -22,6 +22,10 @@ class CheckError(Exception):
     pass
 
 
+class ClockError(Exception):
+    pass
+
+
 def plain(name):
     name = name.strip()
     return name[1:] if name.startswith("\\") else name
@@ -74,6 +78,24 @@ def read_netlist(path, top):
     if not instances:
         raise CheckError(f"{path} holds no instances")
     return ports, instances, aliases
+
+
+def read_used(path):
+    cells = set()
+    header = False
+    for number, line in enumerate(open(path).read().split("\n"), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\r").split("\t")
+        if not header and fields == ["cell", "pin", "net"]:
+            header = True
+        elif header and len(fields) == 3 and all(fields):
+            cells.add(fields[0])
+        else:
+            raise CheckError(f"{path} line {number} is not {'a cell, pin and net' if header else 'the header cell, pin, net'}")
+    if not header:
+        raise CheckError(f"{path} has no header line")
+    return cells
 
 
 def trace_chains(ports, instances, aliases, outputs):
@@ -132,14 +154,36 @@ def trace_chains(ports, instances, aliases, outputs):
         if not flops:
             raise CheckError(f"chain {index} holds no flop")
         chains.append((len(flops), inversions))
-    # A spare flop has its clock on a tie cell and belongs to no chain until a fix uses it.
-    def spare(pins):
-        driver = drivers.get(resolve(pins.get("CLK", "")))
-        return driver is not None and driver[0] == "instance" and TIE.match(instances[driver[1]][0])
-
-    scan_flops = [name for name, (_, pins) in instances.items() if "SI" in pins and not spare(pins)]
     plain_flops = sorted(name for name, (master, pins) in instances.items() if FLOP.match(master) and "SI" not in pins)
-    return chains, len(scan_flops) - len(on_chain), plain_flops
+    return chains, on_chain, plain_flops, drivers, resolve
+
+
+def clock_fault(name, pins, instances, drivers, resolve, clocks):
+    """Follow a flop's clock back through buffers, inverters and clock gates to a clock port."""
+    if "CLK" not in pins:
+        return f"{name} has no CLK pin"
+    net = resolve(pins["CLK"])
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = drivers.get(net)
+        if driver is None:
+            if re.fullmatch(r"\d*'[bh][01]+", net):
+                return f"{name}/CLK is tied to {net}"
+            return f"{name}/CLK reaches net {net}, which has no driver"
+        if driver[0] == "port":
+            return None if driver[1] in clocks else f"{name}/CLK reaches port {driver[1]}, which is no clock"
+        _, cell, pin = driver
+        master, cell_pins = instances[cell]
+        if TIE.match(master):
+            return f"{name}/CLK is on tie net {net} of {master} {cell}"
+        if (BUFFER.match(master) or INVERTER.match(master)) and "A" in cell_pins:
+            net = resolve(cell_pins["A"])
+        elif pin == "GCLK" and "CLK" in cell_pins:
+            net = resolve(cell_pins["CLK"])
+        else:
+            return f"{name}/CLK reaches {master} {cell}/{pin}, which is no clock buffer, inverter or gate"
+    return f"{name}/CLK reaches a loop at net {net}"
 
 
 def simulate(args, cycles):
@@ -198,28 +242,60 @@ def main():
     parser.add_argument("--top", default="wfu")
     parser.add_argument("--unscanned", default="u_reset_sync/stage*", help="the only flops that may have no scan input")
     parser.add_argument("--simulator", required=True, help="simulator command, to which the file list and plusargs are appended")
+    parser.add_argument("--spares", default="", help="names of the spare flops, a regular expression")
+    parser.add_argument("--used", help="table of the spare pins that a metal fix uses (cell, pin, net)")
+    parser.add_argument("--clock", action="append", help="clock port; default clk and hclk")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     start = time.time()
 
     try:
-        for path in [args.netlist, args.models, args.bench] + args.extra:
+        for path in [args.netlist, args.models, args.bench] + args.extra + ([args.used] if args.used else []):
             if not os.path.isfile(path):
                 raise CheckError(f"{path} is missing")
         os.makedirs(args.work, exist_ok=True)
+        try:
+            spare = re.compile(args.spares) if args.spares else None
+        except re.error as error:
+            raise CheckError(f"--spares {args.spares} is no regular expression: {error}")
+        used = read_used(args.used) if args.used else set()
+        clocks = set(args.clock or ["clk", "hclk"])
 
+        # A free spare flop may stay off the chains, with its clock tied, until a fix uses it.
         ports, instances, aliases = read_netlist(args.netlist, args.top)
         outputs = read_directions([args.models] + args.extra)
-        chains, unchained, plain_flops = trace_chains(ports, instances, aliases, outputs)
+        chains, on_chain, plain_flops, drivers, resolve = trace_chains(ports, instances, aliases, outputs)
+        spares = {name for name, (master, _) in instances.items() if spare and FLOP.match(master) and spare.fullmatch(name)}
+        free = spares - used
+        unchained = sorted(name for name, (_, pins) in instances.items()
+                           if "SI" in pins and name not in free and name not in on_chain)
+        for name in unchained:
+            if name in spares:
+                raise CheckError(f"used spare flop {name} is on no chain")
         if unchained:
-            raise CheckError(f"{unchained} scan flops are on no chain")
+            raise CheckError(f"{len(unchained)} scan flops are on no chain")
         outside = [name for name in plain_flops if not fnmatch.fnmatchcase(name, args.unscanned)]
         if outside:
             raise CheckError(f"flops without a scan input: {len(outside)}, such as {outside[0]}")
 
+        clocked = [name for name, (master, _) in sorted(instances.items()) if FLOP.match(master) and name not in free]
+        faults = [clock_fault(name, instances[name][1], instances, drivers, resolve, clocks) for name in clocked]
+        faults = [fault for fault in faults if fault]
+        for fault in faults[:20]:
+            print(f"FAIL scan clocks: {fault}")
+        if faults:
+            raise ClockError(f"{len(faults)} of {len(clocked)} flops are clocked by none of {', '.join(sorted(clocks))}")
+        if spares:
+            chained = sorted(f"{name} on chain {on_chain[name]}" for name in spares if name in on_chain)
+            print(f"spare flops: {len(spares)}, {len(spares & used)} used ({', '.join(chained) or 'none on a chain'}), "
+                  f"{len(free - set(on_chain))} free off the chains")
+
         longest = max(length for length, _ in chains)
         cycles = longest + CHECKED_BITS
         rows = simulate(args, cycles)
+    except ClockError as error:
+        print(f"FAIL scan clocks: {error}")
+        return 1
     except (CheckError, OSError, subprocess.TimeoutExpired) as error:
         print(f"FAIL scan shift: {error}")
         return 1

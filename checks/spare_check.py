@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Hold the spare-cell groups of a final DEF to their naming, ties, open outputs and spread."""
+"""Hold the spare-cell groups of a final DEF to their naming, ties, open outputs and spread, and the spares
+that a metal fix uses to its table of connections."""
 
 import argparse
+import gzip
 import os
 import re
 import sys
@@ -17,6 +19,8 @@ ROLES.update({"ao22": ("AO22x1_ASAP7_75t", "tie1"), "ao21": ("AO21x1_ASAP7_75t",
 TIES = {"tie0": ("TIELOx1_ASAP7_75t", None), "tie1": ("TIELOx1_ASAP7_75t", None)}
 ALL_ROLES = dict(ROLES, **TIES)
 
+LIBERTY_GROUP = re.compile(r'\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
+LIBERTY_ATTRIBUTE = re.compile(r'\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;')
 SPARE = re.compile(r"^spare_g(\d+)_(\w+)$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 TIE_MASTER = re.compile(r"^TIE(LO|HI)")
@@ -24,6 +28,12 @@ CELL_LEFS = ["asap7sc7p5t_28_%s_1x_220121a.lef" % flavour for flavour in ("L", "
 ORIENTS = "N|S|E|W|FN|FS|FE|FW"
 SHOWN = 20
 RULES = ["parse", "references", "count", "groups", "tied inputs", "open outputs", "spread"]
+USED_RULES = ["parse", "references", "used table", "used spares", "count", "groups", "tied inputs", "open outputs",
+              "tie loads", "spread"]
+LIBERTY_FILES = ["asap7sc7p5t_%s_LVT_%s_nldm_%s.lib%s" % (family, corner, stamp, suffix)
+                 for family, stamp, suffix in (("INVBUF", "220122", ".gz"), ("SIMPLE", "211120", ".gz"),
+                                               ("AO", "211120", ".gz"), ("SEQ", "220123", ""))
+                 for corner in ("SS", "TT", "FF")]
 
 POINT = r"\(\s*(?:-?\d+|\*)\s+(?:-?\d+|\*)(?:\s+-?\d+)?\s*\)"
 COMPONENT_HEAD = re.compile(r"-\s+(\S+)\s+(\S+)")
@@ -236,12 +246,85 @@ def read_def(path, bad):
     }
 
 
+def read_used(path, bad):
+    if not os.path.isfile(path):
+        raise CheckError("no spare table %s" % path)
+    used = {}
+    header = False
+    for number, line in enumerate(open(path).read().split("\n"), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\r").split("\t")
+        if not header:
+            header = fields == ["cell", "pin", "net"]
+            if not header:
+                bad.append("line %d is not the header cell, pin, net: %s" % (number, line.strip()[:120]))
+                return used
+            continue
+        if len(fields) != 3 or not all(fields) or any(re.search(r"\s", field) for field in fields):
+            bad.append("line %d is not three tab-separated names: %s" % (number, line.strip()[:120]))
+            continue
+        cell, pin, net = fields
+        if pin in used.get(cell, {}):
+            bad.append("line %d lists %s/%s again" % (number, cell, pin))
+            continue
+        used.setdefault(cell, {})[pin] = net
+    if not header:
+        bad.append("the table has no header line")
+    return used
+
+
+def read_liberty(paths, cells):
+    """Collect the library's drive defaults and the pin attributes of the given cells."""
+    defaults = {"default_max_fanout": [], "default_max_capacitance": []}
+    pins = {}
+    found = set()
+    wanted = ("max_fanout", "max_capacitance", "fanout_load", "capacitance")
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError("no Liberty file %s" % path)
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = re.sub(r"/\*.*?\*/", " ", stream.read(), flags=re.S)
+        stack = []
+        default_load = 1.0
+        here = {}
+        for line in text.split("\n"):
+            opens, closes = line.count("{"), line.count("}")
+            if not opens and not closes and (len(stack) > 3 or ":" not in line):
+                continue
+            group = LIBERTY_GROUP.match(line) if opens else None
+            if group:
+                stack.append((group.group(1), group.group(2)))
+                opens -= 1
+                if [kind for kind, _ in stack] == ["library", "cell"] and group.group(2) in cells:
+                    found.add(group.group(2))
+            stack.extend([("", "")] * opens)
+            attribute = LIBERTY_ATTRIBUTE.match(line)
+            if attribute and not group:
+                key, value = attribute.groups()
+                kinds = [kind for kind, _ in stack]
+                if kinds == ["library"] and key == "default_fanout_load":
+                    default_load = float(value)
+                elif kinds == ["library"] and key in defaults:
+                    defaults[key].append(float(value))
+                elif kinds == ["library", "cell", "pin"] and stack[1][1] in cells and key in wanted:
+                    here.setdefault((stack[1][1], stack[2][1]), {}).setdefault(key, []).append(float(value))
+            del stack[len(stack) - min(closes, len(stack)):]
+        for key, attributes in here.items():
+            attributes.setdefault("fanout_load", [default_load])
+            for name, values in attributes.items():
+                pins.setdefault(key, {}).setdefault(name, []).extend(values)
+    return defaults, pins, found
+
+
 class SpareCheck:
-    def __init__(self, design, masters, sites):
+    def __init__(self, design, masters, sites, used=None):
         self.d = design
         self.masters = masters
         self.sites = sites
         self.units = design["units"]
+        self.used = used
         self.problems = {}
         self.passes = {}
         self.pin_net = {}
@@ -305,8 +388,13 @@ class SpareCheck:
             if component["master"] in self.masters and not PHYSICAL.match(component["master"]):
                 placed += 1
         spares = sum(1 for members in self.groups.values() for role in members if role in ROLES)
+        if self.used is not None:
+            spares = len(self.free_cells())
         percent = 100.0 * spares / placed if placed else 0.0
         detail = "%d spare cells among %d placed standard cells, %.2f%% (at least %g%%)" % (spares, placed, percent, share)
+        if self.used is not None:
+            detail = "%d free spare cells among %d placed standard cells, %.2f%% (at least %g%%)" % (
+                spares, placed, percent, share)
         if placed and percent >= share:
             self.passes["count"] = detail
         else:
@@ -354,7 +442,7 @@ class SpareCheck:
         for number, members in sorted(self.groups.items()):
             for role, name in sorted(members.items()):
                 master = self.masters.get(self.d["components"][name]["master"])
-                if role not in ROLES or master is None:
+                if role not in ROLES or master is None or name in (self.used or {}):
                     continue
                 for pin, (direction, use) in sorted(master["pins"].items()):
                     if direction == wanted and use not in ("POWER", "GROUND"):
@@ -399,6 +487,128 @@ class SpareCheck:
         if "open outputs" not in self.problems:
             self.passes["open outputs"] = "%d spare outputs, none with a load or port" % count
 
+    def free_cells(self):
+        return {name for members in self.groups.values() for role, name in members.items()
+                if role in ROLES and name not in self.used}
+
+    def is_spare(self, name):
+        match = SPARE.match(name)
+        return bool(match) and self.groups.get(int(match.group(1)), {}).get(match.group(2)) == name
+
+    def signal_pins(self, name):
+        master = self.masters.get(self.d["components"][name]["master"])
+        if master is None:
+            return {}
+        return {pin: direction for pin, (direction, use) in master["pins"].items() if use not in ("POWER", "GROUND")}
+
+    def check_table(self, path, bad):
+        for text in bad:
+            self.fail("used table", text)
+        pins = 0
+        for name, listed in sorted(self.used.items()):
+            if name not in self.d["components"]:
+                self.fail("used table", "%s is not a component" % name)
+                continue
+            match = SPARE.match(name)
+            if not self.is_spare(name) or match.group(2) not in ROLES:
+                self.fail("used table", "%s is %s" % (name, "a tie cell of its group" if self.is_spare(name) else "no spare cell"))
+                continue
+            signals = self.signal_pins(name)
+            for pin, net in sorted(listed.items()):
+                pins += 1
+                if pin not in signals:
+                    self.fail("used table", "%s has no signal pin %s" % (name, pin))
+                elif net not in self.d["nets"]:
+                    self.fail("used table", "%s/%s is given net %s, which the DEF does not have" % (name, pin, net))
+            for pin in sorted(set(signals) - set(listed)):
+                self.fail("used table", "%s/%s is missing, the table must list every signal pin of a used spare" % (name, pin))
+        if "used table" not in self.problems:
+            self.passes["used table"] = "%d used spares with %d pins in %s" % (len(self.used), pins, path)
+
+    def check_used(self):
+        pins = 0
+        for name, listed in sorted(self.used.items()):
+            if not self.is_spare(name) or SPARE.match(name).group(2) not in ROLES:
+                continue
+            signals = self.signal_pins(name)
+            for pin, net in sorted(listed.items()):
+                if pin not in signals:
+                    continue
+                pins += 1
+                nets = self.pin_net.get((name, pin), [])
+                if nets != [net]:
+                    self.fail("used spares", "%s/%s is on %s, the table gives %s" % (name, pin, ", ".join(nets) or "no net", net))
+        if not pins and "used table" not in self.problems:
+            self.fail("used spares", "the table lists no spare pins")
+        if "used spares" not in self.problems and pins:
+            self.passes["used spares"] = "%d pins of %d used spares, each on the table's net" % (pins, len(self.used))
+
+    def check_tie_loads(self, liberty, fanout_limit):
+        defaults, pins, found = liberty
+        ties = sorted(self.d["components"][name]["master"] for members in self.groups.values()
+                      for role, name in members.items() if role in TIES)
+        masters = sorted(set(ties))
+        missing = [master for master in masters if master not in found]
+        if missing:
+            self.fail("tie loads", "no Liberty cell %s, so its drive limit is unknown" % ", ".join(missing))
+            return
+        # The tie cell's own limit comes first, then the library default, then the given fanout.
+        fanout_rule = {}
+        capacitance_rule = {}
+        for master in masters:
+            outputs = [pin for pin, (direction, _) in self.masters[master]["pins"].items() if direction == "OUTPUT"]
+            fanout = [value for pin in outputs for value in pins.get((master, pin), {}).get("max_fanout", [])]
+            capacitance = [value for pin in outputs for value in pins.get((master, pin), {}).get("max_capacitance", [])]
+            fanout = fanout or defaults["default_max_fanout"]
+            capacitance = capacitance or defaults["default_max_capacitance"]
+            fanout_rule[master] = (min(fanout), "Liberty max_fanout") if fanout else (fanout_limit, "none in the Liberty, --tie-fanout")
+            if capacitance:
+                capacitance_rule[master] = min(capacitance)
+        worst = (0.0, None)
+        for _, members in sorted(self.groups.items()):
+            for role in TIES:
+                name = members.get(role)
+                if name is None:
+                    continue
+                master = self.d["components"][name]["master"]
+                load = 0.0
+                capacitance = 0.0
+                outputs = [pin for pin, direction in self.signal_pins(name).items() if direction == "OUTPUT"]
+                for net in [net for pin in outputs for net in self.pin_net.get((name, pin), [])]:
+                    for component, pin in self.d["nets"][net]:
+                        if component == name:
+                            continue
+                        if component == "PIN":
+                            self.fail("tie loads", "%s drives port %s" % (name, pin))
+                            continue
+                        if component not in self.d["components"]:
+                            continue
+                        if component in self.used:
+                            self.fail("tie loads", "%s drives %s/%s, a pin of a used spare" % (name, component, pin))
+                        elif not self.is_spare(component) or SPARE.match(component).group(2) not in ROLES \
+                                or self.direction(component, pin) != "INPUT":
+                            self.fail("tie loads", "%s drives %s/%s, which is no input of a free spare" % (name, component, pin))
+                        entry = pins.get((self.d["components"][component]["master"], pin), {})
+                        load += max(entry.get("fanout_load", [1.0]))
+                        if master in capacitance_rule:
+                            if "capacitance" not in entry:
+                                self.fail("tie loads", "%s drives %s/%s, whose capacitance no Liberty file gives" % (
+                                    name, component, pin))
+                            capacitance += max(entry.get("capacitance", [0.0]))
+                limit, source = fanout_rule[master]
+                if load > limit:
+                    self.fail("tie loads", "%s drives a fanout load of %g, more than %g (%s)" % (name, load, limit, source))
+                if master in capacitance_rule and capacitance > capacitance_rule[master]:
+                    self.fail("tie loads", "%s drives %.3f fF, more than %.3f fF (Liberty max_capacitance)" % (
+                        name, capacitance, capacitance_rule[master]))
+                worst = max(worst, (load, name))
+        rules = ", ".join("%s fanout at most %g (%s)" % (master, *fanout_rule[master]) for master in masters)
+        if capacitance_rule:
+            rules += ", " + ", ".join("%s at most %g fF" % item for item in sorted(capacitance_rule.items()))
+        if "tie loads" not in self.problems:
+            self.passes["tie loads"] = "%d tie cells drive free spare inputs alone, largest fanout load %g at %s; %s" % (
+                len(ties), worst[0], worst[1], rules)
+
     def core(self):
         boxes = []
         for site, x, y, across, up, step_x, step_y in self.d["rows"]:
@@ -412,7 +622,10 @@ class SpareCheck:
     def group_boxes(self):
         numbers = []
         boxes = []
+        free = self.free_cells() if self.used is not None else None
         for number, members in sorted(self.groups.items()):
+            if free is not None and not free & set(members.values()):
+                continue
             parts = [self.box(name) for name in members.values()
                      if self.d["components"][name]["master"] in self.masters and self.d["components"][name]["x"] is not None]
             if parts:
@@ -424,7 +637,7 @@ class SpareCheck:
     def check_spread(self, reach):
         numbers, boxes = self.group_boxes()
         if not numbers:
-            self.fail("spread", "no placed group to measure from")
+            self.fail("spread", "no placed group %sto measure from" % ("with free cells " if self.used is not None else ""))
             return
         lx, ly, ux, uy = boxes.T
         worst = (-1.0, None, None, None)
@@ -452,18 +665,30 @@ class SpareCheck:
             self.passes["spread"] = detail
 
     def table(self):
-        print("%-6s %9s %9s %6s %5s %9s" % ("group", "x um", "y um", "cells", "ties", "area um2"))
+        usage = self.used is not None
+        print("%-6s %9s %9s %6s %5s %9s" % ("group", "x um", "y um", "cells", "ties", "area um2") +
+              (" %5s %5s  %s" % ("used", "free", "used roles") if usage else ""))
+        free = self.free_cells() if usage else set()
         for number, members in sorted(self.groups.items()):
+            cells = sum(1 for role in members if role in ROLES)
+            taken = sorted(role for role, name in members.items() if role in ROLES and name not in free)
+            extra = " %5d %5d  %s" % (len(taken), cells - len(taken), " ".join(taken) or "-") if usage else ""
             boxes = [self.box(name) for name in members.values()
                      if self.d["components"][name]["master"] in self.masters and self.d["components"][name]["x"] is not None]
             if not boxes:
-                print("%-6s %9s %9s %6d %5d %9s" % ("%02d" % number, "-", "-", 0, 0, "-"))
+                print("%-6s %9s %9s %6d %5d %9s" % ("%02d" % number, "-", "-", 0, 0, "-") + extra)
                 continue
             centre_x = (min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2
             centre_y = (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2
             area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
-            cells = sum(1 for role in members if role in ROLES)
-            print("%-6s %9.3f %9.3f %6d %5d %9.3f" % ("%02d" % number, centre_x, centre_y, cells, len(members) - cells, area))
+            print("%-6s %9.3f %9.3f %6d %5d %9.3f" % ("%02d" % number, centre_x, centre_y, cells, len(members) - cells, area)
+                  + extra)
+        if usage:
+            spares = sum(1 for members in self.groups.values() for role in members if role in ROLES)
+            groups = sum(1 for members in self.groups.values() if set(members.values()) & set(self.used))
+            print("spares used: %d in %d groups, left: %d in %d groups" % (
+                spares - len(free), groups, len(free),
+                sum(1 for members in self.groups.values() if set(members.values()) & free)))
 
 
 def run(args):
@@ -475,7 +700,9 @@ def run(args):
     masters, sites = read_lefs(lefs)
     bad = []
     design = read_def(args.def_file, bad)
-    check = SpareCheck(design, masters, sites)
+    table_bad = []
+    used = read_used(args.used, table_bad) if args.used else None
+    check = SpareCheck(design, masters, sites, used)
     core = check.core()
     print("die (%.3f, %.3f) (%.3f, %.3f) um, core (%.3f, %.3f) (%.3f, %.3f) um, %d rows" % (
         *(v / design["units"] for v in design["die"]), *core, len(design["rows"])))
@@ -486,14 +713,22 @@ def run(args):
         len(design["components"]), len(design["nets"]), len(design["rows"]))
     check.check_references()
     check.find_groups()
+    if used is not None:
+        check.check_table(args.used, table_bad)
+        check.check_used()
     check.check_count(args.share)
     check.check_groups(args.flavour)
     check.check_ties()
     check.check_outputs()
+    if used is not None:
+        liberty = args.liberty or [os.path.join(args.platform, "lib", "NLDM", name) for name in LIBERTY_FILES]
+        cells = {component["master"] for component in design["components"].values()
+                 if component["master"] in masters and not PHYSICAL.match(component["master"])}
+        check.check_tie_loads(read_liberty(liberty, cells), args.tie_fanout)
     check.check_spread(args.reach)
     check.table()
 
-    for rule in RULES:
+    for rule in (RULES if used is None else USED_RULES):
         problems = check.problems.get(rule, [])
         if rule in check.passes and not problems:
             print("PASS  %-13s %s" % (rule, check.passes[rule]))
@@ -514,6 +749,13 @@ def main():
     parser.add_argument("--share", type=float, default=1.0, help="spare cells among placed cells, percent, at least")
     parser.add_argument("--reach", type=float, default=25.0, help="Manhattan distance from any site to a group, um, at most")
     parser.add_argument("--flavour", default="_L", help="threshold suffix of every spare master")
+    parser.add_argument("--used", help="table of the spare pins that a fix uses (cell, pin, net)")
+    parser.add_argument("--liberty", nargs="*", help="Liberty files for the tie cells' drive limits; default the "
+                        "platform's LVT files at SS, TT and FF")
+    # The Liberty gives TIELOx1 no max_fanout or max_capacitance, so a tie may drive no more than
+    # the 23 inputs that the spare flow puts on a group's second tie cell.
+    parser.add_argument("--tie-fanout", type=float, default=23,
+                        help="fanout of a tie cell, at most, where the Liberty gives no limit")
     args = parser.parse_args()
 
     # a crash must end in the verdict line as well, so every error is caught here

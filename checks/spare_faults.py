@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write two faulty copies of a DEF with spare groups: one group removed, one spare input floating."""
+"""Write faulty copies of a DEF with spare groups: a group removed, a spare input floating, a used spare's
+input left on its tie net and a free spare's output loaded."""
 
 import argparse
 import os
@@ -7,13 +8,22 @@ import re
 import sys
 
 
+# inputs and tie net of each spare role
+SPARE_INPUTS = {"flop": (["CLK", "D", "SE", "SI"], 0)}
+SPARE_INPUTS.update({"nand%d" % n: (["A", "B"], 0) for n in range(6)})
+SPARE_INPUTS.update({"nor%d" % n: (["A", "B"], 1) for n in range(6)})
+SPARE_INPUTS.update({"inv%d" % n: (["A"], 1) for n in range(3)})
+SPARE_INPUTS.update({"ao22": (["A1", "A2", "B1", "B2"], 1), "ao21": (["A1", "A2", "B"], 1), "buf": (["A"], 1)})
+SPARE = re.compile(r"spare_g(\d+)_(\w+)")
+
+
 class FaultError(Exception):
     pass
 
 
 def section_bounds(lines, name):
-    starts = [n for n, line in enumerate(lines) if re.fullmatch(r"\s*%s\s+\d+\s*;\s*" % name, line)]
-    ends = [n for n, line in enumerate(lines) if line.strip() == "END %s" % name]
+    starts = [n for n, line in enumerate(lines) if name in line and re.fullmatch(r"\s*%s\s+\d+\s*;\s*" % name, line)]
+    ends = [n for n, line in enumerate(lines) if name in line and line.strip() == "END %s" % name]
     if len(starts) != 1 or len(ends) != 1 or ends[0] < starts[0]:
         raise FaultError("the DEF has no single %s section" % name)
     return starts[0], ends[0]
@@ -75,11 +85,94 @@ def with_floating_input(lines, group):
     return lines
 
 
+def net_statement(lines, net):
+    start, end = section_bounds(lines, "NETS")
+    head = re.compile(r"\s*-\s+%s(?=\s|$)" % re.escape(net))
+    for number in range(start + 1, end):
+        if net in lines[number] and head.match(lines[number]):
+            last = number
+            while not lines[last].rstrip().endswith(";"):
+                last += 1
+            return number, last
+    raise FaultError("the DEF has no net %s" % net)
+
+
+def move_pin(lines, cell, pin, old, new):
+    """Take a pin off one net, or off none, and put it on another, which is made where missing."""
+    if old is not None:
+        first, last = net_statement(lines, old)
+        pattern = re.compile(r"\(\s*%s\s+%s\s*\)\s?" % (re.escape(cell), re.escape(pin)))
+        hits = 0
+        for number in range(first, last + 1):
+            lines[number], found = pattern.subn("", lines[number])
+            hits += found
+        if hits != 1:
+            raise FaultError("net %s holds %s %s %d times, not once" % (old, cell, pin, hits))
+    try:
+        first, _ = net_statement(lines, new)
+        head = re.match(r"\s*-\s+\S+", lines[first])
+        lines[first] = lines[first][:head.end()] + " ( %s %s )" % (cell, pin) + lines[first][head.end():]
+    except FaultError:
+        start, end = section_bounds(lines, "NETS")
+        lines[start] = "NETS %d ;" % (int(lines[start].split()[1]) + 1)
+        lines.insert(end, "    - %s ( %s %s ) + USE SIGNAL ;" % (new, cell, pin))
+    return lines
+
+
+def read_table(path):
+    rows = []
+    for line in open(path).read().split("\n"):
+        if line.strip() and not line.startswith("#"):
+            rows.append(line.rstrip("\r").split("\t"))
+    if not rows or rows[0] != ["cell", "pin", "net"] or any(len(row) != 3 for row in rows):
+        raise FaultError("%s is no table of cell, pin and net" % path)
+    return rows[1:]
+
+
+def example(lines, group):
+    """Put one NOR gate of a group on three nets of its own, as a fix would."""
+    cell = "spare_g%02d_nor0" % group
+    rows = []
+    for pin in ("A", "B", "Y"):
+        net = "example_g%02d_%s" % (group, pin.lower())
+        lines = move_pin(lines, cell, pin, "spare_g%02d_low1" % group if pin != "Y" else None, net)
+        rows.append((cell, pin, net))
+    return lines, rows
+
+
+def used_on_tie(lines, rows):
+    for cell, pin, net in rows:
+        match = SPARE.fullmatch(cell)
+        if match and match.group(2) in SPARE_INPUTS and pin in SPARE_INPUTS[match.group(2)][0]:
+            tie = "spare_g%s_low%d" % (match.group(1), SPARE_INPUTS[match.group(2)][1])
+            return move_pin(lines, cell, pin, net, tie), "%s/%s moved from %s back to %s" % (cell, pin, net, tie)
+    raise FaultError("the table lists no input of a spare cell")
+
+
+def loaded_output(lines, rows, group):
+    cell = "spare_g%02d_nand0" % group
+    if cell in {row[0] for row in rows}:
+        raise FaultError("%s is used, so it cannot show a free output loaded" % cell)
+
+    # the first signal net with a cell pin on its first line
+    start, end = section_bounds(lines, "NETS")
+    for index in range(start + 1, end):
+        head = re.match(r"\s*-\s+(\S+)\s+\(\s*(\S+)\s", lines[index])
+        if head and head.group(2) != "PIN" and not head.group(1).startswith(("spare_", "example_")):
+            net = head.group(1)
+            break
+    else:
+        raise FaultError("the DEF has no signal net to load a spare output with")
+    return move_pin(lines, cell, "Y", None, net), "%s/Y put on %s" % (cell, net)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="DEF with spare groups")
     parser.add_argument("--out", required=True, help="folder for the faulty copies")
     parser.add_argument("--group", type=int, default=0, help="group to remove and to float an input of")
+    parser.add_argument("--used", help="table of the used spare pins; without it a NOR gate of --example-group is used")
+    parser.add_argument("--example-group", type=int, default=6, help="group whose NOR gate the example uses")
     args = parser.parse_args()
 
     try:
@@ -91,11 +184,31 @@ def main():
         floating_path = os.path.join(args.out, "floating_input.def")
         open(missing_path, "w").write("\n".join(removed))
         open(floating_path, "w").write("\n".join(floating))
+
+        # copies with used spares, on the given table or on the example
+        table_path = os.path.join(args.out, "used.tsv")
+        if args.used:
+            rows = read_table(args.used)
+            used = lines
+        else:
+            used, rows = example(list(lines), args.example_group)
+            open(os.path.join(args.out, "example.def"), "w").write("\n".join(used))
+        with open(table_path, "w") as stream:
+            stream.write("cell\tpin\tnet\n" + "".join("%s\t%s\t%s\n" % tuple(row) for row in rows))
+        on_tie, on_tie_text = used_on_tie(list(used), rows)
+        loaded, loaded_text = loaded_output(list(used), rows, args.group)
+        open(os.path.join(args.out, "used_on_tie.def"), "w").write("\n".join(on_tie))
+        open(os.path.join(args.out, "loaded_output.def"), "w").write("\n".join(loaded))
     except (FaultError, OSError, ValueError, IndexError) as error:
         print("spare faults: %s" % error)
         return 1
     print("%s: group %02d removed (%d cells and its tie nets)" % (missing_path, args.group, cells))
     print("%s: spare_g%02d_nand0 A taken off spare_g%02d_low0" % (floating_path, args.group, args.group))
+    if not args.used:
+        print("%s: %s on %s" % (os.path.join(args.out, "example.def"), rows[0][0], ", ".join(row[2] for row in rows)))
+    print("%s: %d used pins, %s" % (table_path, len(rows), "from %s" % args.used if args.used else "of the example"))
+    print("%s: %s" % (os.path.join(args.out, "used_on_tie.def"), on_tie_text))
+    print("%s: %s" % (os.path.join(args.out, "loaded_output.def"), loaded_text))
     return 0
 
 
