@@ -290,10 +290,11 @@ equiv: $(BUILD)/place.odb
 	SETS=$(SETS) $(EQUIVALENCE) $(EQUIV_NETLIST) $(BUILD)/synth_stages $(BUILD)/equiv
 
 # sign-off runs of ci
-# Release 1.0, the ECO of release 1.1, the 1.0 GHz grade, the low-power part and the compact
-# part are judged side by side, each in a run of its own. The compact part's RTL and bench are
-# the low-power part's, so its coverage and mutants are left to make signoff.
-CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz $(DESIGN)_lp $(DESIGN)_compact
+# Release 1.0, the ECO of release 1.1, the 1.0 GHz grade, the low-power part, the compact part
+# and its metal fix are judged side by side, each in a run of its own. The compact part's RTL
+# and bench are the low-power part's, and the fix adds one register bit to them, so the
+# coverage and mutants of both are left to make signoff.
+CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz $(DESIGN)_lp $(DESIGN)_compact $(DESIGN)_compact_eco1
 CI_MUTANT_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz $(DESIGN)_lp
 
 define ci_runs
@@ -311,7 +312,7 @@ done; \
 [ $$failed -eq 0 ]
 endef
 
-sources: eco-sources grade-sources lp-sources compact-sources
+sources: eco-sources grade-sources lp-sources compact-sources fix-sources
 	@$(call ci_runs,lock$(comma)design$(comma)bench,ci,$(CI_CONFIGS))
 
 # coverage joins the mutants from rtl freeze on
@@ -372,9 +373,15 @@ $(CELL_MODELS): $(BUILD)/synth.v $(CHECK_NETLIST) tests/cell_models.py tools/che
 	python3 tests/cell_models.py --netlist $(BUILD)/synth.v --netlist $(CHECK_NETLIST) \
 	  $(addprefix --extra ,$(GATE_MODELS)) --writer "$(CELL_MODEL_WRITER)" --out $@
 
+# Spare flops are told by name and may stay off the chains until the spare table of a metal fix
+# lists them. The pattern matches nothing in a build without spares.
+SCAN_SPARES ?= spare_g[0-9]+_flop
+SCAN_USED ?=
+
 scan-sim: $(CHECK_NETLIST) $(CELL_MODELS)
 	python3 checks/scan_sim.py --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) $(addprefix --extra ,$(BENCH_MODELS)) \
-	  --simulator "$(SCAN_SIM)" --work $(CHECKS)/scan
+	  --simulator "$(SCAN_SIM)" --work $(CHECKS)/scan $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') \
+	  $(if $(SCAN_USED),--used $(SCAN_USED))
 
 fourstate: $(BUILD)/synth.v $(CHECK_NETLIST) $(CELL_MODELS)
 	python3 checks/fourstate.py --netlist $(BUILD)/synth.v --netlist $(CHECK_NETLIST) --models $(CELL_MODELS) \
@@ -412,7 +419,8 @@ ir-list:
 
 # floorplan targets on the routed design, whose fill takes every free site
 floorplan-routed: $(BUILD)/final.def
-	python3 checks/floorplan_check.py --def $(BUILD)/final.def --routed --aspect-ratio $(ASPECT_RATIO) --setup flow/setup.tcl
+	python3 checks/floorplan_check.py --def $(BUILD)/final.def --routed --aspect-ratio $(ASPECT_RATIO) --setup flow/setup.tcl \
+	  $(if $(SCAN_USED),--used $(SCAN_USED))
 
 .PHONY: floorplan-routed
 
@@ -429,13 +437,13 @@ SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 # tests outside the sign-off's bench, run after the checks of each build
 TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants bench-faults lp-enable lp-enable-faults
 
-# The five sign-off runs go side by side, SIGNOFF_THREADS each, and the own checks follow one
+# The six sign-off runs go side by side, SIGNOFF_THREADS each, and the own checks follow one
 # configuration at a time.
-SIGNOFF_THREADS ?= 3
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG) $(COMPACT_CONFIG)
+SIGNOFF_THREADS ?= 2
+SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG) $(COMPACT_CONFIG) $(FIX_CONFIG)
 
 .PHONY: signoff signoff-run
-signoff: gds views eco-synth eco-gds eco-views grade-views lp-views compact-views
+signoff: gds views eco-synth eco-gds eco-views grade-views lp-views compact-views fix-synth fix-gds fix-views
 	@failed=0; results=; \
 	level_of() { \
 	  case $$1 in \
@@ -443,6 +451,7 @@ signoff: gds views eco-synth eco-gds eco-views grade-views lp-views compact-view
 	    $(DESIGN)_eco1) build=$(ECO_BUILD); level="$(ECO_LEVEL)";; \
 	    $(GRADE_CONFIG)) build=$(GRADE_BUILD); level="$(GRADE_LEVEL)";; \
 	    $(LP_CONFIG)) build=$(LP_BUILD); level="$(LP_LEVEL)";; \
+	    $(FIX_CONFIG)) build=$(FIX_BUILD); level="$(FIX_LEVEL)";; \
 	    *) build=$(COMPACT_BUILD); level="$(COMPACT_LEVEL)";; \
 	  esac; \
 	}; \
@@ -466,11 +475,11 @@ signoff: gds views eco-synth eco-gds eco-views grade-views lp-views compact-view
 	  done; \
 	done; \
 	for item in $(ECO_CHECKS:%=$(DESIGN)_eco1/%) $(GRADE_CHECKS:%=$(GRADE_CONFIG)/%) $(LP_CHECKS:%=$(LP_CONFIG)/%) \
-	  $(COMPACT_CHECKS:%=$(COMPACT_CONFIG)/%) $(TEST_CHECKS:%=tests/%); do \
+	  $(COMPACT_CHECKS:%=$(COMPACT_CONFIG)/%) $(FIX_CHECKS:%=$(FIX_CONFIG)/%) $(TEST_CHECKS:%=tests/%); do \
 	  if $(MAKE) --no-print-directory $${item#*/}; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
 	  results="$${results}$${item%%/*} $${item#*/} $$result"$$'\n'; \
 	done; \
-	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(COMPACT_BUILD); do \
+	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(COMPACT_BUILD) $(FIX_BUILD); do \
 	  grep '^SIGNOFF ' $$build/logs/signoff.log || { echo "no sign-off verdict in $$build/logs/signoff.log"; failed=$$((failed + 1)); }; \
 	done; \
 	printf '%s' "$$results"; \

@@ -77,7 +77,7 @@ runs/r27_fix_cells.png: $(FIX_BUILD)/final.def $(COMPACT_BUILD)/final.def $(FIX_
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --out $@
 
 # checks of the fix alone, which make signoff runs after the sign-offs
-FIX_CHECKS := fix-issue-proof-fault fix-mutants fix-spares fix-floorplan-fault fix-mask fix-power
+FIX_CHECKS := fix-issue-proof-fault fix-mutants fix-spares fix-scan-fault fix-floorplan-fault fix-mask fix-power
 
 # The layout stage writes the table of the used spares from the connections it made; it must
 # equal the committed one, which the spare check then holds the final database to.
@@ -97,6 +97,11 @@ fix-floorplan-fault: $(FIX_BUILD)/final.odb
 	! python3 checks/floorplan_check.py --def $(FIX_BUILD)/faults/tied_clock.def --routed --aspect-ratio $(ASPECT_RATIO) \
 	  --setup flow/setup.tcl --used $(FIX_SPARES) > $(FIX_BUILD)/faults/tied_clock.log
 	grep -E '^FAIL  scan chains +1 scan flops have no clock or a tied one' $(FIX_BUILD)/faults/tied_clock.log
+
+# the scan check on a copy of the fixed netlist with a functional flop's clock on a tie net
+.PHONY: fix-scan-fault
+fix-scan-fault: $(FIX_BUILD)/final.odb
+	$(MAKE) --no-print-directory scan-sim-tied-clock $(FIX_LEVEL) CHECK_DESIGN=$(FIX_BUILD)/final.odb
 
 # masks that the fix changes, against the compact part's final GDS
 fix-mask: $(FIX_BUILD)/final.gds $(COMPACT_BUILD)/final.gds
