@@ -1,0 +1,12 @@
+the port clock gate opens with o_valid alone, whatever PORT_GATE_OFF
+--- a/rtl/wfu_issue.sv
++++ b/rtl/wfu_issue.sv
+@@ -118,7 +118,7 @@
+ 
+   wfu_clock_gate u_port_clock_gate (
+     .clk         (clk),
+-    .enable      (o_valid | port_gate_off),
++    .enable      (o_valid),
+     .test_enable (cg_test),
+     .gated_clk   (port_clk)
+   );
