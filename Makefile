@@ -326,8 +326,9 @@ early: $(BUILD)/place.def
 # ci steps in order, stopping at the first failure
 CI_MUTANTS ?= 1
 # The hand mutants and the faults of the RTL tests take about 10 min more and are left to
-# make signoff.
-CI_STEPS = sources $(if $(filter 1,$(CI_MUTANTS)),mutants) counter-wrap lp-enable place check equiv early
+# make signoff. The fixed compact part's port traffic with its bit at 0 and at 1 and its issue
+# unit's proof take about a minute and run here.
+CI_STEPS = sources $(if $(filter 1,$(CI_MUTANTS)),mutants) counter-wrap lp-enable fix-traffic fix-issue-proof place check equiv early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -77,12 +77,12 @@ runs/r27_fix_cells.png: $(FIX_BUILD)/final.def $(COMPACT_BUILD)/final.def $(FIX_
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --out $@
 
 # checks of the fix alone, which make signoff runs after the sign-offs
-FIX_CHECKS := fix-issue-proof-fault fix-mutants fix-spares fix-scan-fault fix-floorplan-fault fix-mask fix-power
+FIX_CHECKS := fix-issue-proof-fault fix-traffic fix-mutants fix-spares fix-scan-fault fix-floorplan-fault fix-mask fix-power
 
 # The layout stage writes the table of the used spares from the connections it made; it must
 # equal the committed one, which the spare check then holds the final database to.
 
-.PHONY: fix-spares fix-mask fix-power fix-typical fix-typical-gate-off
+.PHONY: fix-spares fix-mask fix-power
 fix-spares: $(FIX_BUILD)/final.odb
 	diff $(FIX_SPARES) $(FIX_BUILD)/reports/spares.tsv
 	$(MAKE) --no-print-directory spare-check-faults SPARE_DEF=$(FIX_BUILD)/final.def SPARE_OUT=$(FIX_BUILD)/spare \
@@ -108,21 +108,19 @@ fix-mask: $(FIX_BUILD)/final.gds $(COMPACT_BUILD)/final.gds
 	$(MAKE) --no-print-directory mask-report mask-report-fault MASK_FROM=$(COMPACT_BUILD)/final.gds \
 	  MASK_TO=$(FIX_BUILD)/final.gds MASK_OUT=$(FIX_BUILD)/checks/mask
 
-# typical power with the bit at 0 and at 1, each with its own --out
-# Neither is a target; both are reported beside the compact part's typical run.
-fix-typical: $(FIX_BUILD)/final.odb
-	signoff run signoff/$(DESIGN)_power_typical.toml -j $(THREADS) -D build=$(FIX_BUILD) --only power \
-	  --out build/signoff-typical-$(FIX_CONFIG) > build/signoff-typical-$(FIX_CONFIG).log 2>&1
-	python3 checks/signoff_result.py build/signoff-typical-$(FIX_CONFIG)/report.json PARTIAL
+# typical power with the bit written to 0 and to 1, each with its own --out
+# Neither is a target. Both runs write the bit after reset, so they carry the same traffic; the
+# plain typical run of the compact part is shown beside them.
+.PHONY: fix-typical-gate-on fix-typical-gate-off
+fix-typical-gate-on fix-typical-gate-off: fix-typical-%: $(FIX_BUILD)/final.odb
+	signoff run signoff/$(DESIGN)_power_typical_$*.toml -j $(THREADS) --only power \
+	  --out build/signoff-typical-$*-$(FIX_CONFIG) > build/signoff-typical-$*-$(FIX_CONFIG).log 2>&1
+	python3 checks/signoff_result.py build/signoff-typical-$*-$(FIX_CONFIG)/report.json PARTIAL
 
-fix-typical-gate-off: $(FIX_BUILD)/final.odb
-	signoff run signoff/$(DESIGN)_power_typical_gate_off.toml -j $(THREADS) -D build=$(FIX_BUILD) --only power \
-	  --out build/signoff-typical-gate-off-$(FIX_CONFIG) > build/signoff-typical-gate-off-$(FIX_CONFIG).log 2>&1
-	python3 checks/signoff_result.py build/signoff-typical-gate-off-$(FIX_CONFIG)/report.json PARTIAL
-
-fix-power: fix-typical fix-typical-gate-off
-	python3 checks/power_compare.py "compact part=build/signoff-typical-$(COMPACT_CONFIG)" \
-	  "fixed part, bit at 0=build/signoff-typical-$(FIX_CONFIG)" "fixed part, bit at 1=build/signoff-typical-gate-off-$(FIX_CONFIG)"
+fix-power: fix-typical-gate-on fix-typical-gate-off
+	python3 checks/power_compare.py "compact part, plain=build/signoff-typical-$(COMPACT_CONFIG)" \
+	  "fixed part, bit written 0=build/signoff-typical-gate-on-$(FIX_CONFIG)" \
+	  "fixed part, bit written 1=build/signoff-typical-gate-off-$(FIX_CONFIG)"
 	python3 checks/power_compare.py "compact part, virus=build/signoff/$(COMPACT_CONFIG)" "fixed part, virus=build/signoff/$(FIX_CONFIG)"
 
--include $(FIX_DIR)/rtl.mk $(FIX_DIR)/bench.mk checks/mask.mk
+include $(FIX_DIR)/rtl.mk $(FIX_DIR)/bench.mk checks/mask.mk
