@@ -113,7 +113,7 @@ fix-mask: $(FIX_BUILD)/final.gds $(COMPACT_BUILD)/final.gds
 # plain typical run of the compact part is shown beside them.
 .PHONY: fix-typical-gate-on fix-typical-gate-off
 fix-typical-gate-on fix-typical-gate-off: fix-typical-%: $(FIX_BUILD)/final.odb
-	signoff run signoff/$(DESIGN)_power_typical_$*.toml -j $(THREADS) --only power \
+	signoff run signoff/$(DESIGN)_power_typical_$(subst -,_,$*).toml -j $(THREADS) --only power \
 	  --out build/signoff-typical-$*-$(FIX_CONFIG) > build/signoff-typical-$*-$(FIX_CONFIG).log 2>&1
 	python3 checks/signoff_result.py build/signoff-typical-$*-$(FIX_CONFIG)/report.json PARTIAL
 
