@@ -332,3 +332,16 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 48,699
      - 7,097
+   * - `r27 <r27_compact_fix.rst>`_
+     - 9682235
+     - fixed compact part: gate defeature bit from 12 spares and metal, 52
+       nets rerouted, every base layer kept; first sign-off failed the bench's
+       run count and file write and the record, bench reworked; typical power
+       with the bit at 0 and 1; review rows F1 to F4
+     - +24.5 (sign-off)
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 48,699
+     - 7,097

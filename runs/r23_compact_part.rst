@@ -8,7 +8,7 @@ of the layout that was kept are those of commit e45b6ab; earlier attempts are
 named by what they changed. Eight threads for the tree, routing and recovery
 unless said; a layout at four or six threads gave the same DEF where both
 were built. The layout kept was signed off again from a fresh clone in run
-r24, whose figures the README gives.
+r24 (Releases and parts, section Release 1.4).
 
 Attempts
 --------
