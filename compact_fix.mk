@@ -60,11 +60,18 @@ $(FIX_BUILD)/final.odb $(FIX_BUILD)/final.def $(FIX_BUILD)/final.v $(FIX_BUILD)/
 	  $(FIX_BUILD)/logs/layout.log
 
 # merged layout and views of the fixed part
-fix-gds: $(FIX_BUILD)/final.odb
+fix-gds: $(FIX_BUILD)/final.odb $(FIX_SRC)/design.json
 	$(MAKE) --no-print-directory gds $(FIX_LEVEL)
 
-fix-views: $(FIX_BUILD)/final.odb
+fix-views: $(FIX_BUILD)/final.odb $(FIX_SRC)/design.json
 	$(MAKE) --no-print-directory views $(FIX_LEVEL)
+
+# Files that another level of make builds, so that a fix target called on its own in an empty
+# build/ first builds the compact part, and the mask report first merges the fixed layout.
+$(FIX_BUILD)/final.gds: fix-gds ;
+ifneq ($(BUILD),$(COMPACT_BUILD))
+$(COMPACT_BUILD)/final.odb $(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/final.gds: compact-gds ;
+endif
 
 endif
 
