@@ -74,6 +74,31 @@ wfu_compact,setup_slack_ns,0.025769
 wfu_compact,synth_cells,44210
 wfu_compact,timed_endpoints,35690
 wfu_compact,wire_length_um,337077
+wfu_compact_eco1,bench_divergent_merge_rate,1
+wfu_compact_eco1,bench_fresh_pc_divergent_merge_rate,0.937
+wfu_compact_eco1,bench_fresh_pc_uniform_merge_rate,0.924
+wfu_compact_eco1,bench_issue_rate,1
+wfu_compact_eco1,bench_set_drain_cycles,4
+wfu_compact_eco1,bench_uniform_merge_rate,1
+wfu_compact_eco1,bench_virus_direct_issues,0
+wfu_compact_eco1,bench_virus_issue_rate,1
+wfu_compact_eco1,bench_virus_merge_rate,1
+wfu_compact_eco1,bench_virus_min_live_pools,126
+wfu_compact_eco1,bench_virus_window_end_ns,2704.2
+wfu_compact_eco1,bench_virus_window_start_ns,482.2
+wfu_compact_eco1,cell_area_um2,7097.33
+wfu_compact_eco1,core_area_um2,12940
+wfu_compact_eco1,die_area_um2,13961.8
+wfu_compact_eco1,excepted_endpoints,1788
+wfu_compact_eco1,exceptions,15
+wfu_compact_eco1,hold_slack_ns,0.009957
+wfu_compact_eco1,max_delays_ns,1.111
+wfu_compact_eco1,period_ns,1.111
+wfu_compact_eco1,power_mw,58.9994
+wfu_compact_eco1,setup_slack_ns,0.024503
+wfu_compact_eco1,synth_cells,44275
+wfu_compact_eco1,timed_endpoints,35694
+wfu_compact_eco1,wire_length_um,337289
 wfu_eco1,bench_divergent_merge_rate,1
 wfu_eco1,bench_fresh_pc_divergent_merge_rate,0.937
 wfu_eco1,bench_fresh_pc_uniform_merge_rate,0.924
