@@ -345,3 +345,15 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 48,699
      - 7,097
+   * - `r28 <r28_release_1_5.rst>`_
+     - 2c744f8
+     - release 1.5: clean rebuild of all six builds, SIGNOFF PASS for each
+       and for the fixed part's release run, hand-off; ten DEF and GDS equal
+       to r19 and r26, the fixed part's equal to a working-tree rebuild
+     - +24.5 (fixed part)
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 48,699
+     - 7,097
