@@ -222,3 +222,9 @@ Left to ``make signoff`` are every layout, the whole sign-off of each build,
 the fix's hand mutants and gate probe, its spare, scan, floorplan and mask
 checks with their faulted copies, its power runs, and the tests' faults.
 
+``.ci/run`` on a fresh clone of commit dd3cc86 with an empty ``HOME`` passed
+all ten steps in about 7.5 minutes (09:59 to 10:07 UTC; the steps' own times
+add up to 439 s, the fix's traffic compare 25 s and its issue-gate proof
+3 s). Commit dd3cc86 holds the same build inputs as the release commit
+4ba965c and adds only the README, ``doc/releases.rst``, this record and its
+index row.
