@@ -111,8 +111,10 @@ fix-scan-fault: $(FIX_BUILD)/final.odb
 	$(MAKE) --no-print-directory scan-sim-tied-clock $(FIX_LEVEL) CHECK_DESIGN=$(FIX_BUILD)/final.odb
 
 # masks that the fix changes, against the compact part's final GDS
+# The faulted copy with a cell moved must fail, and a copy with a metal-only change must pass and
+# name exactly its masks.
 fix-mask: $(FIX_BUILD)/final.gds $(COMPACT_BUILD)/final.gds
-	$(MAKE) --no-print-directory mask-report mask-report-fault MASK_FROM=$(COMPACT_BUILD)/final.gds \
+	$(MAKE) --no-print-directory mask-report mask-report-fault mask-report-metal MASK_FROM=$(COMPACT_BUILD)/final.gds \
 	  MASK_TO=$(FIX_BUILD)/final.gds MASK_OUT=$(FIX_BUILD)/checks/mask
 
 # typical power with the bit written to 0 and to 1, each with its own --out
