@@ -8,6 +8,8 @@ import re
 import sys
 import tomllib
 
+from spare_table import SpareTableError, read_spare_table
+
 DIR_MACRO = "fakeregfile_32x46"
 LANE_MACRO = "fakeregfile_128x64"
 ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -521,16 +523,10 @@ class Floorplan:
 
 
 def read_used(path):
-    cells = set()
-    with open(path) as table:
-        rows = [line.rstrip("\n").split("\t") for line in table if line.strip() and not line.startswith("#")]
-    if not rows or rows[0] != ["cell", "pin", "net"]:
-        raise CheckError("%s has no header cell, pin, net" % path)
-    for row in rows[1:]:
-        if len(row) != 3:
-            raise CheckError("%s: unread line %s" % (path, "\t".join(row)))
-        cells.add(row[0])
-    return cells
+    try:
+        return {cell for cell, _, _ in read_spare_table(path)}
+    except SpareTableError as error:
+        raise CheckError(str(error))
 
 
 def main():

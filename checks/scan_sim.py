@@ -10,6 +10,8 @@ import subprocess
 import sys
 import time
 
+from spare_table import SpareTableError, read_spare_table
+
 CHAINS = 16
 TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
@@ -81,21 +83,10 @@ def read_netlist(path, top):
 
 
 def read_used(path):
-    cells = set()
-    header = False
-    for number, line in enumerate(open(path).read().split("\n"), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.rstrip("\r").split("\t")
-        if not header and fields == ["cell", "pin", "net"]:
-            header = True
-        elif header and len(fields) == 3 and all(fields):
-            cells.add(fields[0])
-        else:
-            raise CheckError(f"{path} line {number} is not {'a cell, pin and net' if header else 'the header cell, pin, net'}")
-    if not header:
-        raise CheckError(f"{path} has no header line")
-    return cells
+    try:
+        return {cell for cell, _, _ in read_spare_table(path)}
+    except SpareTableError as error:
+        raise CheckError(str(error))
 
 
 def trace_chains(ports, instances, aliases, outputs):

@@ -10,6 +10,8 @@ import sys
 
 import numpy
 
+from spare_table import SpareTableError, read_spare_table
+
 # role: master without flavour, tie role of its inputs
 ROLES = {"flop": ("SDFHx1_ASAP7_75t", "tie0")}
 ROLES.update({"nand%d" % n: ("NAND2xp5_ASAP7_75t", "tie0") for n in range(6)})
@@ -249,28 +251,14 @@ def read_def(path, bad):
 def read_used(path, bad):
     if not os.path.isfile(path):
         raise CheckError("no spare table %s" % path)
+    try:
+        rows = read_spare_table(path)
+    except SpareTableError as error:
+        bad.extend(error.problems)
+        return {}
     used = {}
-    header = False
-    for number, line in enumerate(open(path).read().split("\n"), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.rstrip("\r").split("\t")
-        if not header:
-            header = fields == ["cell", "pin", "net"]
-            if not header:
-                bad.append("line %d is not the header cell, pin, net: %s" % (number, line.strip()[:120]))
-                return used
-            continue
-        if len(fields) != 3 or not all(fields) or any(re.search(r"\s", field) for field in fields):
-            bad.append("line %d is not three tab-separated names: %s" % (number, line.strip()[:120]))
-            continue
-        cell, pin, net = fields
-        if pin in used.get(cell, {}):
-            bad.append("line %d lists %s/%s again" % (number, cell, pin))
-            continue
+    for cell, pin, net in rows:
         used.setdefault(cell, {})[pin] = net
-    if not header:
-        bad.append("the table has no header line")
     return used
 
 

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from spare_table import SpareTableError, read_spare_table
+
 
 # inputs and tie net of each spare role
 SPARE_INPUTS = {"flop": (["CLK", "D", "SE", "SI"], 0)}
@@ -120,13 +122,10 @@ def move_pin(lines, cell, pin, old, new):
 
 
 def read_table(path):
-    rows = []
-    for line in open(path).read().split("\n"):
-        if line.strip() and not line.startswith("#"):
-            rows.append(line.rstrip("\r").split("\t"))
-    if not rows or rows[0] != ["cell", "pin", "net"] or any(len(row) != 3 for row in rows):
-        raise FaultError("%s is no table of cell, pin and net" % path)
-    return rows[1:]
+    try:
+        return read_spare_table(path)
+    except SpareTableError as error:
+        raise FaultError(str(error))
 
 
 def example(lines, group):

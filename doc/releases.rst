@@ -889,7 +889,12 @@ Weaknesses of the project's own checks and reports, known and not mended:
   uses from the fix's table (``eco/port_gate_off/spares.tsv``). The Liberty gives the tie cell no fanout or capacitance limit, so the
   check holds each tie to 23 loads, the most that the spare groups put on one,
   which is the project's choice, not a rule of the kit. A used spare may not
-  take a constant from a spare tie net.
+  take a constant from a spare tie net. The tie limits come from a line
+  reader of the Liberty of its own, which skips every line it does not
+  match and takes a fanout load of 1 where a pin gives none; the strict
+  Liberty parser of the latency check is not used there, because it takes
+  about 7 s for each AND-OR library and the check reads twelve libraries
+  in each of its fault copies.
 - Until release 1.5 the scan checks left out any scan flop whose clock pin is
   on a tie cell, which is how the spare flops were told apart. Both the
   scan-shift simulation and the floorplan check now tell spare flops by their

@@ -6,8 +6,10 @@ import os
 import re
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path[:0] = [os.path.join(HERE, "..", "..", "flow"), os.path.join(HERE, "..", "..", "checks")]
 from floorplan_picture import PHYSICAL_ONLY, PictureError, read_def, read_lef  # noqa: E402
+from spare_table import SpareTableError, read_spare_table  # noqa: E402
 
 SPARE = re.compile(r"^spare_g\d+_")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
@@ -15,14 +17,12 @@ POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
 def read_table(path):
     cells = {}
-    with open(path) as table:
-        rows = [line.rstrip("\n").split("\t") for line in table if line.strip() and not line.startswith("#")]
-    if not rows or rows[0] != ["cell", "pin", "net"]:
-        raise PictureError(f"{path} has no header cell, pin, net")
-    for row in rows[1:]:
-        if len(row) != 3:
-            raise PictureError(f"{path}: unread line {row}")
-        cells.setdefault(row[0], set()).add(row[2])
+    try:
+        rows = read_spare_table(path)
+    except SpareTableError as error:
+        raise PictureError(str(error))
+    for cell, _, net in rows:
+        cells.setdefault(cell, set()).add(net)
     return cells
 
 
