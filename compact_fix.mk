@@ -107,7 +107,7 @@ fix-floorplan-fault: $(FIX_BUILD)/final.odb
 
 # the scan check on a copy of the fixed netlist with a functional flop's clock on a tie net
 .PHONY: fix-scan-fault
-fix-scan-fault: $(FIX_BUILD)/final.odb
+fix-scan-fault: $(FIX_BUILD)/final.odb $(FIX_BUILD)/synth.v
 	$(MAKE) --no-print-directory scan-sim-tied-clock $(FIX_LEVEL) CHECK_DESIGN=$(FIX_BUILD)/final.odb
 
 # masks that the fix changes, against the compact part's final GDS
