@@ -438,9 +438,12 @@ SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 # tests outside the sign-off's bench, run after the checks of each build
 TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants bench-faults lp-enable lp-enable-faults
 
-# The six sign-off runs go side by side, SIGNOFF_THREADS each, and the own checks follow one
-# configuration at a time.
+# The six sign-off runs go side by side, at most SIGNOFF_PARALLEL at a time with SIGNOFF_THREADS
+# each, and the own checks follow one configuration at a time. All six at once held 46.6 GB
+# resident when the machine's 47 GB ran out and one run was killed (run r29); four at a time
+# keep about two thirds of that.
 SIGNOFF_THREADS ?= 2
+SIGNOFF_PARALLEL ?= 4
 SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG) $(COMPACT_CONFIG) $(FIX_CONFIG)
 
 .PHONY: signoff signoff-run
@@ -457,6 +460,7 @@ signoff: gds views eco-synth eco-gds eco-views grade-views lp-views compact-view
 	  esac; \
 	}; \
 	for config in $(SIGNOFF_CONFIGS); do \
+	  while [ $$(jobs -pr | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
 	  level_of $$config; \
 	  mkdir -p $$build/logs; rm -f $$build/logs/signoff.status; \
 	  { $(MAKE) --no-print-directory signoff-run $$level SIGNOFF_CONFIG=$$config THREADS=$(SIGNOFF_THREADS) \
