@@ -357,3 +357,16 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 48,699
      - 7,097
+   * - `r29 <r29_checks_rerun.rst>`_
+     - 9960923
+     - release 1.5 rebuilt after the own checks' mends: twelve DEF and GDS
+       equal to r28; release 1.1's sign-off killed out of memory with six
+       side by side, SIGNOFF PASS when run again alone; every other sign-off,
+       check, proof and test passed
+     - +24.5 (fixed part)
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 48,699
+     - 7,097
