@@ -370,3 +370,15 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 48,699
      - 7,097
+   * - `r30 <r30_signoff_limit.rst>`_
+     - 1b1dfcb
+     - make signoff with four sign-off runs at a time: the first four SIGNOFF
+       PASS at a peak of 35.1 GB used; stopped at the end of the session
+       before the last two runs, the own checks and the tests
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

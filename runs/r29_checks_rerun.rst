@@ -90,7 +90,8 @@ that run r28 gives, for all six builds.
 
 The cause is mended in 1b1dfcb: ``make signoff`` starts at most
 ``SIGNOFF_PARALLEL`` (4) sign-off runs at a time. A full ``make signoff``
-with that limit has not finished yet (run r30).
+with that limit has not finished yet: run r30 was stopped after its first
+four sign-off runs passed.
 
 CI
 --
@@ -98,3 +99,8 @@ CI
 ``.ci/run`` on a fresh clone of commit 9960923 with an empty ``HOME`` passed
 all ten steps (10:45 to 11:03 UTC, beside the builds of this run; the steps'
 own times add up to 1,025 s).
+
+``.ci/run`` on a fresh clone of commit 9d5e90e, which adds this record and
+the limit of four sign-off runs at a time, with another empty ``HOME``,
+passed all ten steps too (14:37 to 14:57 UTC, beside the sign-off runs of
+run r30).
