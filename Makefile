@@ -441,7 +441,7 @@ TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants bench-faults lp-enabl
 # The six sign-off runs go side by side, at most SIGNOFF_PARALLEL at a time with SIGNOFF_THREADS
 # each, and the own checks follow one configuration at a time. All six at once held 46.6 GB
 # resident when the machine's 47 GB ran out and one run was killed (run r29); four at a time
-# keep about two thirds of that.
+# used at most 35.1 GB (run r30).
 SIGNOFF_THREADS ?= 2
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG) $(COMPACT_CONFIG) $(FIX_CONFIG)
