@@ -50,11 +50,11 @@ ifneq ($(BUILD),$(COMPACT_BUILD))
 compact-sources: $(COMPACT_SRC)/design.json
 
 $(COMPACT_BUILD)/keys/compact_sources: FORCE
-	@$(call content_key,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES))
+	@$(call content_key,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES))
 
-# patched copy of the sources: the ECO's patches, the low-power part's, then the part's own
+# patched copy of the sources: the ECO's patches, the mends, the low-power part's, then the part's own
 $(COMPACT_SRC)/design.json: $(COMPACT_BUILD)/keys/compact_sources
-	$(call patched_copy,$(COMPACT_SRC),$(ECO_SOURCES),$(ECO_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES))
+	$(call patched_copy,$(COMPACT_SRC),$(ECO_SOURCES),$(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES))
 
 # routed database, merged layout and views of the part
 compact: compact-gds

@@ -9,6 +9,9 @@ ECO_DIR := eco/$(ECO)
 ECO_BUILD := build/$(DESIGN)_eco1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+
+# mends of release 1.1's function that every part built from it takes before its own patches
+MEND_PATCHES := $(sort $(wildcard mends/*.patch))
 ECO_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/cells/*.sv tb/macros/*.sv model/*.sv))
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 

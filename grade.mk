@@ -40,11 +40,11 @@ ifneq ($(BUILD),$(GRADE_BUILD))
 grade-sources: $(GRADE_SRC)/design.json
 
 $(GRADE_BUILD)/keys/grade_sources: FORCE
-	@$(call content_key,$@,$(GRADE_SOURCES) $(ECO_PATCHES) $(GRADE_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(GRADE_PATCHES))
+	@$(call content_key,$@,$(GRADE_SOURCES) $(ECO_PATCHES) $(MEND_PATCHES) $(GRADE_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(MEND_PATCHES) $(GRADE_PATCHES))
 
-# patched copy of the sources: the ECO's patches first, then the grade's
+# patched copy of the sources: the ECO's patches first, then the mends and the grade's
 $(GRADE_SRC)/design.json: $(GRADE_BUILD)/keys/grade_sources
-	$(call patched_copy,$(GRADE_SRC),$(GRADE_SOURCES),$(ECO_PATCHES) $(GRADE_PATCHES))
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_SOURCES),$(ECO_PATCHES) $(MEND_PATCHES) $(GRADE_PATCHES))
 
 # routed database, merged layout and views of the grade
 grade: grade-gds

@@ -32,11 +32,11 @@ ifneq ($(BUILD),$(LP_BUILD))
 lp-sources: $(LP_SRC)/design.json
 
 $(LP_BUILD)/keys/lp_sources: FORCE
-	@$(call content_key,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(LP_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(LP_PATCHES))
+	@$(call content_key,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES))
 
-# patched copy of the sources: the ECO's patches first, then the part's
+# patched copy of the sources: the ECO's patches first, then the mends and the part's
 $(LP_SRC)/design.json: $(LP_BUILD)/keys/lp_sources
-	$(call patched_copy,$(LP_SRC),$(ECO_SOURCES),$(ECO_PATCHES) $(LP_PATCHES))
+	$(call patched_copy,$(LP_SRC),$(ECO_SOURCES),$(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES))
 
 # routed database, merged layout and views of the part
 lp: lp-gds
