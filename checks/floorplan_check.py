@@ -140,6 +140,18 @@ def tcl_setting(path, name):
     return match.group(1)
 
 
+def tcl_list(path, name):
+    match = re.search(r"^set %s \{\n(.*?)^\}" % name, open(path).read(), re.S | re.M)
+    if not match:
+        raise CheckError("%s sets no list %s" % (path, name))
+    items = re.findall(r"\{([^{}]*)\}|(\S+)", match.group(1))
+    return [braced or bare for braced, bare in items]
+
+
+def register_name(flop):
+    return flop.split("$")[0]
+
+
 def layer_number(layer):
     match = re.fullmatch(r"M(\d+)", layer or "")
     if not match:
@@ -458,6 +470,19 @@ class Floorplan:
         if tied:
             problems.append("%d scan flops have no clock or a tied one, such as %s" % (len(tied), tied[0]))
         count = 0
+        self.chain_ends = []
+        registers = {}
+        for name in self.d["components"]:
+            registers.setdefault(register_name(name), []).append(name)
+        first_stages = set()
+        for name in self.sync_first_stages:
+            if name not in registers:
+                problems.append("synchronizer first stage %s is not in the design" % name)
+            first_stages.update(registers.get(name, []))
+        for pattern in self.sync_first_registers:
+            for name in sorted(registers, key=natural):
+                if re.search(pattern, name) and name not in self.sync_first_stages:
+                    problems.append("synchronizer register %s is missing from sync_first_stages" % name)
         for index in range(expected):
             start = self.d["pins"].get("scan_in[%d]" % index)
             if start is None:
@@ -507,6 +532,9 @@ class Floorplan:
             if end != "scan_out[%d]" % index:
                 problems.append("chain %d ends at %s" % (index, end))
                 continue
+            self.chain_ends.append((index, chain[-1]))
+            if chain[-1] in first_stages:
+                problems.append("chain %d ends on the synchronizer first stage %s" % (index, register_name(chain[-1])))
             clocks = {self.clock_of(f) for f in chain}
             wanted = {"hclk"} if index == expected - 1 else {"clk"}
             if clocks != wanted:
@@ -519,7 +547,7 @@ class Floorplan:
         if missing:
             problems.append("%d scan flops in no chain, such as %s" % (len(missing), missing[0]))
         self.report("scan chains", count == expected and not problems,
-                    "; ".join(problems[:5]) if problems else "%d chains over %d flops, the last on hclk" % (count, len(flops)))
+                    "; ".join(problems[:5]) if problems else "%d chains over %d flops, the last on hclk, none ending on a synchronizer first stage" % (count, len(flops)))
 
 
 def read_used(path):
@@ -567,6 +595,8 @@ def main():
         plan = Floorplan(design, masters, row_height)
         plan.spare_flops = re.compile(args.spares)
         plan.used_spares = read_used(args.used) if args.used else set()
+        plan.sync_first_stages = tcl_list(args.setup, "sync_first_stages")
+        plan.sync_first_registers = [re.compile(p) for p in tcl_list(args.setup, "sync_first_registers")]
         plan.build_pin_index()
         plan.check_outline(args.aspect_ratio, args.aspect_tolerance)
         plan.check_utilization(args.utilization, args.utilization_tolerance, args.routed)
@@ -576,7 +606,7 @@ def main():
         plan.check_pins(1.0)
         plan.check_layers(args.setup, limits)
         plan.check_chains(args.chains)
-    except (CheckError, OSError, ValueError, KeyError, AttributeError, TypeError, tomllib.TOMLDecodeError) as error:
+    except (CheckError, OSError, ValueError, KeyError, AttributeError, TypeError, re.error, tomllib.TOMLDecodeError) as error:
         print("FAIL  floorplan check could not run: %s: %s" % (type(error).__name__, error))
         return 2
 
@@ -584,6 +614,10 @@ def main():
         print("%s  %-20s %s" % ("PASS" if ok else "FAIL", name, detail))
     for name, detail in plan.notes:
         print("NOTE  %-20s %s" % (name, detail))
+    print("\nchain  last flop")
+    for index, flop in plan.chain_ends:
+        print("%5d  %s" % (index, flop))
+    print()
     failed = [name for name, ok, _ in plan.results if not ok]
     print("FLOORPLAN %s" % ("FAIL: " + ", ".join(failed) if failed else "PASS"))
     return 1 if failed else 0

@@ -78,30 +78,27 @@ foreach inst [$block getInsts] {
 if {[lsort [dict keys $domain]] ne {clk hclk}} {
   error "scan flops on clocks [dict keys $domain], expected clk and hclk"
 }
-# A first stage is a flop whose data input comes, through buffers or inverters at most, from
-# a flop on the other clock.
-proc launching_flop {net} {
-  for {set level 0} {$level < 4} {incr level} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || [$driver getTypeName] ne "dbITerm"} { return NULL }
-    set inst [$driver getInst]
-    if {[$inst findITerm CLK] ne "NULL"} { return $inst }
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} { return NULL }
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} { return NULL }
-  }
-  return NULL
+
+# synchronizer first stages, by register name
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+  set name [regsub {\$.*} [string map {\\ {}} [$inst getName]] {}]
+  dict lappend registers $name $inst
 }
 set first_stage {}
-foreach clock {clk hclk} {
-  foreach inst [dict get $domain $clock] {
-    set source [launching_flop [[$inst findITerm D] getNet]]
-    if {$source ne "NULL" && [clock_port [[$source findITerm CLK] getNet]] ni [list $clock ""]} {
-      dict set first_stage [$inst getName] 1
-    }
+foreach name $sync_first_stages {
+  if {![dict exists $registers $name]} { error "synchronizer first stage $name is not in the netlist" }
+  foreach inst [dict get $registers $name] {
+    dict set first_stage [$inst getName] [expr {[$inst findITerm SI] eq "NULL" ? "$name (no scan flop)" : $name}]
   }
 }
-puts "synchronizer first stages: [dict size $first_stage]"
+foreach pattern $sync_first_registers {
+  foreach name [lsearch -all -inline -regexp [dict keys $registers] $pattern] {
+    if {$name ni $sync_first_stages} { error "synchronizer register $name is missing from sync_first_stages" }
+  }
+}
+puts "synchronizer first stages: [join [lsort [dict values $first_stage]] {, }]"
 
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set chains {}
@@ -133,9 +130,10 @@ proc drop_dangling {net} {
 
 set index 0
 foreach flops $chains {
-  while {[dict exists $first_stage [[lindex $flops end] getName]]} {
-    set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
-  }
+  set last [expr {[llength $flops] - 1}]
+  while {$last >= 0 && [dict exists $first_stage [[lindex $flops $last] getName]]} { incr last -1 }
+  if {$last < 0} { error "chain $index holds synchronizer first stages only" }
+  set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach flop $flops {
     [$flop findITerm SI] connect $net

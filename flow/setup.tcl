@@ -71,6 +71,22 @@ set scan_twin {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
+# synchronizer first stages
+# The first list names the first-stage register of every synchronizer instance as synthesis
+# flattens it, without escapes or the suffix after the dollar sign. The second matches that
+# register in each synchronizer module, so that an instance missing from the first list stops
+# the flow rather than go unguarded.
+set sync_first_stages {
+  u_ahb_bridge.u_sync.meta[0]
+  u_ahb_bridge.u_sync.meta[1]
+  u_regs.u_req_sync.meta
+  u_reset_sync/stage[0]
+}
+set sync_first_registers {
+  {\.meta(\[\d+\])?$}
+  {/stage\[0\]$}
+}
+
 # wire estimates
 # The platform's values serve for M1 to M7. M8 and M9 carry only the grid, and the platform
 # gives them no resistance, so they take the extraction rules' figures. Clock wires are estimated on M5, where the tree is routed.
