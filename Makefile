@@ -290,12 +290,11 @@ equiv: $(BUILD)/place.odb
 	SETS=$(SETS) $(EQUIVALENCE) $(EQUIV_NETLIST) $(BUILD)/synth_stages $(BUILD)/equiv
 
 # sign-off runs of ci
-# Release 1.0, the ECO of release 1.1, the 1.0 GHz grade, the low-power part, the compact part
-# and its metal fix are judged side by side, each in a run of its own. The compact part's RTL
-# and bench are the low-power part's, and the fix adds one register bit to them, so the
-# coverage and mutants of both are left to make signoff.
-CI_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz $(DESIGN)_lp $(DESIGN)_compact $(DESIGN)_compact_eco1
-CI_MUTANT_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_1ghz $(DESIGN)_lp
+# The 1.0 GHz grade, the low-power part and the compact part are judged side by side, each in a
+# run of its own. The compact part's RTL and bench are the low-power part's with one register
+# bit more, so its coverage and mutants are left to make signoff.
+CI_CONFIGS := $(DESIGN)_1ghz $(DESIGN)_lp $(DESIGN)_compact
+CI_MUTANT_CONFIGS := $(DESIGN)_1ghz $(DESIGN)_lp
 
 define ci_runs
 mkdir -p build
@@ -312,11 +311,11 @@ done; \
 [ $$failed -eq 0 ]
 endef
 
-sources: eco-sources grade-sources lp-sources compact-sources fix-sources
+sources: grade-sources lp-sources compact-sources
 	@$(call ci_runs,lock$(comma)design$(comma)bench,ci,$(CI_CONFIGS))
 
 # coverage joins the mutants from rtl freeze on
-mutants: eco-sources grade-sources lp-sources
+mutants: grade-sources lp-sources
 	@$(call ci_runs,coverage$(comma)mutants,mutants,$(CI_MUTANT_CONFIGS))
 
 early: $(BUILD)/place.def
@@ -326,9 +325,10 @@ early: $(BUILD)/place.def
 # ci steps in order, stopping at the first failure
 CI_MUTANTS ?= 1
 # The hand mutants and the faults of the RTL tests take about 10 min more and are left to
-# make signoff. The fixed compact part's port traffic with its bit at 0 and at 1 and its issue
-# unit's proof take about a minute and run here.
-CI_STEPS = sources $(if $(filter 1,$(CI_MUTANTS)),mutants) counter-wrap lp-enable fix-traffic fix-issue-proof place check equiv early
+# make signoff. The compact part's port traffic with its bit at 0 and at 1 and its issue unit's
+# proof take about a minute and run here. The flow steps place release 1.0's frozen RTL.
+CI_STEPS = sources $(if $(filter 1,$(CI_MUTANTS)),mutants) counter-wrap lp-enable fix-traffic fix-issue-proof place check \
+  floorplan-chain-end-fault equiv early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -425,37 +425,38 @@ floorplan-routed: $(BUILD)/final.def
 
 .PHONY: floorplan-routed
 
-# whole sign-off and the own checks on the routed design of each release
-# Release 1.0 is the design that the flow builds, release 1.1 the ECO on its database, the
-# 1.0 GHz grade and the low-power part the release 1.1 function built again from patched copies,
-# and the compact part the low-power part in its own outline.
+# chain ends on a faulted copy of the placed or routed design
+include checks/scan_ends.mk
+
+# whole sign-off and the own checks on the routed design of each part
+# The 1.0 GHz grade and the low-power part are release 1.1's function with the mends, built
+# from patched copies, and the compact part is the low-power part with the issue port's gate
+# bit in its own outline. Releases 1.0 and 1.1 and the metal fixes are built at the commit that
+# the README names.
 # Every step runs even after one fails, so that one run lists all the misses. The sign-off
 # step passes on its command's exit code alone.
-SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check liberty-latency ir-list paths floorplan-routed
+SIGNOFF_CHECKS := scan-sim fourstate slvt clock-check liberty-latency ir-list paths floorplan-routed floorplan-chain-end-fault
 SIGNOFF_CONFIG ?= $(DESIGN)
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 # tests outside the sign-off's bench, run after the checks of each build
 TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants bench-faults lp-enable lp-enable-faults
 
-# The six sign-off runs go side by side, at most SIGNOFF_PARALLEL at a time with SIGNOFF_THREADS
-# each, and the own checks follow one configuration at a time. All six at once held 46.6 GB
+# The sign-off runs go side by side, at most SIGNOFF_PARALLEL at a time with SIGNOFF_THREADS
+# each, and the own checks follow one configuration at a time. Six at once held 46.6 GB
 # resident when the machine's 47 GB ran out and one run was killed (run r29); four at a time
 # used at most 35.1 GB (run r30).
 SIGNOFF_THREADS ?= 2
 SIGNOFF_PARALLEL ?= 4
-SIGNOFF_CONFIGS = $(DESIGN) $(DESIGN)_eco1 $(GRADE_CONFIG) $(LP_CONFIG) $(COMPACT_CONFIG) $(FIX_CONFIG)
+SIGNOFF_CONFIGS = $(GRADE_CONFIG) $(LP_CONFIG) $(COMPACT_CONFIG)
 
 .PHONY: signoff signoff-run
-signoff: gds views eco-synth eco-gds eco-views grade-views lp-views compact-views fix-synth fix-gds fix-views
+signoff: grade-views lp-views compact-views
 	@failed=0; results=; \
 	level_of() { \
 	  case $$1 in \
-	    $(DESIGN)) build=$(BUILD); level="BUILD=$(BUILD)";; \
-	    $(DESIGN)_eco1) build=$(ECO_BUILD); level="$(ECO_LEVEL)";; \
 	    $(GRADE_CONFIG)) build=$(GRADE_BUILD); level="$(GRADE_LEVEL)";; \
 	    $(LP_CONFIG)) build=$(LP_BUILD); level="$(LP_LEVEL)";; \
-	    $(FIX_CONFIG)) build=$(FIX_BUILD); level="$(FIX_LEVEL)";; \
 	    *) build=$(COMPACT_BUILD); level="$(COMPACT_LEVEL)";; \
 	  esac; \
 	}; \
@@ -474,17 +475,18 @@ signoff: gds views eco-synth eco-gds eco-views grade-views lp-views compact-view
 	  results="$$results$$config signoff-run $$result"$$'\n'; \
 	  for step in $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step $$level SIGNOFF_CONFIG=$$config CHECK_DESIGN=$$build/final.odb \
-	      CHECK_SPEF=$$build/final.spef IR_RUN=build/signoff/$$config PATH_SIGNOFF=build/signoff/$$config/report.json; \
+	      CHECK_SPEF=$$build/final.spef IR_RUN=build/signoff/$$config PATH_SIGNOFF=build/signoff/$$config/report.json \
+	      CHAIN_END_DEF=$$build/final.def CHAIN_END_FLAGS=--routed; \
 	    then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
 	    results="$$results$$config $$step $$result"$$'\n'; \
 	  done; \
 	done; \
-	for item in $(ECO_CHECKS:%=$(DESIGN)_eco1/%) $(GRADE_CHECKS:%=$(GRADE_CONFIG)/%) $(LP_CHECKS:%=$(LP_CONFIG)/%) \
-	  $(COMPACT_CHECKS:%=$(COMPACT_CONFIG)/%) $(FIX_CHECKS:%=$(FIX_CONFIG)/%) $(TEST_CHECKS:%=tests/%); do \
+	for item in $(GRADE_CHECKS:%=$(GRADE_CONFIG)/%) $(LP_CHECKS:%=$(LP_CONFIG)/%) \
+	  $(COMPACT_CHECKS:%=$(COMPACT_CONFIG)/%) $(TEST_CHECKS:%=tests/%); do \
 	  if $(MAKE) --no-print-directory $${item#*/}; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
 	  results="$${results}$${item%%/*} $${item#*/} $$result"$$'\n'; \
 	done; \
-	for build in $(BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(COMPACT_BUILD) $(FIX_BUILD); do \
+	for build in $(GRADE_BUILD) $(LP_BUILD) $(COMPACT_BUILD); do \
 	  grep '^SIGNOFF ' $$build/logs/signoff.log || { echo "no sign-off verdict in $$build/logs/signoff.log"; failed=$$((failed + 1)); }; \
 	done; \
 	printf '%s' "$$results"; \
@@ -506,11 +508,8 @@ include grade.mk
 # low-power part of release 1.3
 include lp.mk
 
-# compact part of release 1.4
+# compact part of release 1.4, with the gate bit of release 1.5
 include compact.mk
-
-# metal fix of the compact part, release 1.5
-include compact_fix.mk
 
 # tests outside the sign-off's bench: hand mutants, counter wrap, the part's clock enables
 include tests/mutants.mk

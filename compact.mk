@@ -1,14 +1,22 @@
 # compact part: the low-power part's function, speed and power in an outline 15% smaller,
-# with spare cells for metal-only fixes
-# The part's sources are the low-power part's patched copy with the part's own patches, if
-# any (compact/plan.rst says why). The copy is built from synthesis to GDS by the generic
-# rules above, on an outline of its own whose edges keep the pin order of release 1.1's
+# with spare cells for metal-only fixes, and the issue port's gate bit
+# The part's sources are the low-power part's patched copy with the part's own patches
+# (compact/plan.rst says why) and the gate bit's. The copy is built from synthesis to GDS by the
+# generic rules above, on an outline of its own whose edges keep the pin order of release 1.1's
 # abstract, with spare groups placed after the first placement.
 COMPACT_DIR := compact
 COMPACT_CONFIG := $(DESIGN)_compact
 COMPACT_BUILD := build/$(COMPACT_CONFIG)
 COMPACT_SRC := $(COMPACT_BUILD)/src
 COMPACT_PATCHES := $(sort $(wildcard $(COMPACT_DIR)/*.patch))
+
+# the issue-port gate's defeature bit and revision 3, first made as a metal fix of release 1.4,
+# whose RTL, model and bench patches and tests the part takes
+FIX := port_gate_off
+FIX_DIR := eco/$(FIX)
+COMPACT_FIX_PATCHES := $(sort $(wildcard $(FIX_DIR)/*.patch))
+FIX_BUILD := $(COMPACT_BUILD)
+FIX_SRC := $(COMPACT_SRC)
 
 # core of 2,580 sites by 43 groups of eight rows (die 143.64 x 97.2 um with the 2.16 um margin)
 COMPACT_CORE_WIDTH := 139.32
@@ -42,19 +50,21 @@ endif
 endif
 
 # checks of the part alone, which make signoff runs after the sign-offs
-COMPACT_CHECKS := compact-equiv compact-rtl-equiv compact-issue-proof-fault compact-power compact-macro-power compact-spares compact-area
+COMPACT_CHECKS := compact-equiv compact-rtl-equiv fix-issue-proof-fault fix-traffic fix-mutants compact-power \
+  compact-macro-power compact-spares compact-area
 
 ifneq ($(BUILD),$(COMPACT_BUILD))
-.PHONY: compact-sources compact compact-gds compact-views compact-equiv compact-views-commit
+.PHONY: compact-sources fix-sources compact compact-gds compact-views compact-equiv compact-views-commit
 
-compact-sources: $(COMPACT_SRC)/design.json
+compact-sources fix-sources: $(COMPACT_SRC)/design.json
 
 $(COMPACT_BUILD)/keys/compact_sources: FORCE
-	@$(call content_key,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES))
+	@$(call content_key,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(COMPACT_FIX_PATCHES) eco/design_copy.py,$(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(COMPACT_FIX_PATCHES))
 
-# patched copy of the sources: the ECO's patches, the mends, the low-power part's, then the part's own
+# patched copy of the sources: the ECO's patches, the mends, the low-power part's, the part's own,
+# then the gate's defeature bit
 $(COMPACT_SRC)/design.json: $(COMPACT_BUILD)/keys/compact_sources
-	$(call patched_copy,$(COMPACT_SRC),$(ECO_SOURCES),$(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES))
+	$(call patched_copy,$(COMPACT_SRC),$(ECO_SOURCES),$(ECO_PATCHES) $(MEND_PATCHES) $(LP_PATCHES) $(COMPACT_PATCHES) $(COMPACT_FIX_PATCHES))
 
 # routed database, merged layout and views of the part
 compact: compact-gds
@@ -103,25 +113,6 @@ compact-power: compact-typical
 compact-macro-power:
 	python3 checks/macro_power.py --reference build/signoff/$(LP_CONFIG) --part build/signoff/$(COMPACT_CONFIG)
 
-# The issue unit's port flops load only before a cycle with the valid bit set, so its registers
-# no longer match the low-power part's and the equivalence checker cannot compare it. A
-# sequential proof shows its outputs equal to the low-power unit's in every cycle instead.
-.PHONY: compact-issue-proof compact-issue-proof-fault
-compact-issue-proof: compact-sources lp-sources
-	checks/issue_ports.sh $(LP_SRC)/rtl $(COMPACT_SRC)/rtl $(COMPACT_BUILD)/issue_ports/proof
-
-# a copy whose port gate opens with the record, a cycle early, must fail the proof
-compact-issue-proof-fault: compact-issue-proof
-	rm -rf $(COMPACT_BUILD)/issue_ports/fault
-	mkdir -p $(COMPACT_BUILD)/issue_ports/fault
-	cp $(COMPACT_SRC)/rtl/*.sv $(COMPACT_BUILD)/issue_ports/fault/
-	sed -i 's/^    \.enable      (o_valid),$$/    .enable      (r_valid),/' $(COMPACT_BUILD)/issue_ports/fault/wfu_issue.sv
-	! cmp -s $(COMPACT_SRC)/rtl/wfu_issue.sv $(COMPACT_BUILD)/issue_ports/fault/wfu_issue.sv
-	! checks/issue_ports.sh $(LP_SRC)/rtl $(COMPACT_BUILD)/issue_ports/fault $(COMPACT_BUILD)/issue_ports/fault_run \
-	  > $(COMPACT_BUILD)/issue_ports/fault.log 2>&1
-	cat $(COMPACT_BUILD)/issue_ports/fault.log
-	grep -q '^issue_ports: FAIL, counterexample' $(COMPACT_BUILD)/issue_ports/fault.log
-
 # spare cells of the final database, and the two faulted copies that the check must fail
 .PHONY: compact-spares
 compact-spares: compact-gds
@@ -140,32 +131,34 @@ runs/r25_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_pictur
 	python3 flow/floorplan_picture.py --def $(COMPACT_BUILD)/final.def \
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --spares 'spare_g(\d+)_' --out $@
 
-# hand-off of release 1.5: the low-power part as the 900 MHz part in the slot of release 1.1,
-# the 1.0 GHz grade, and the compact part with its metal fix in the compact part's slot, each in
-# a folder of its own with its manifest, and the release's manifest over the three
+# hand-off of release 1.6: the low-power part as the 900 MHz part in the slot of release 1.1,
+# the 1.0 GHz grade, and the compact part in its own slot, each in a folder of its own with its
+# manifest, and the release's manifest over the three
 # The IR lists are taken again from the sign-off run that is handed over, which may be a
 # release run made after make signoff.
 HANDOFF_ROOT := build/handoff
 HANDOFF_GRADES := 900mhz 1ghz compact
-LP_HOTSPOTS := runs/r18_lp_ir_hot_spots.rst
-FIX_HOTSPOTS := runs/r27_fix_ir_hot_spots.rst
+HANDOFF_RELEASE := 1.6
+LP_HOTSPOTS := runs/r31_lp_ir_hot_spots.rst
+COMPACT_HOTSPOTS := runs/r31_compact_ir_hot_spots.rst
 
 .PHONY: handoff
 handoff:
 	rm -rf $(HANDOFF_ROOT)
 	$(MAKE) --no-print-directory ir-list $(LP_LEVEL) IR_RUN=build/signoff/$(LP_CONFIG)
 	$(MAKE) --no-print-directory handoff-folder $(LP_LEVEL) HANDOFF=$(HANDOFF_ROOT)/900mhz \
-	  HANDOFF_RUN=build/signoff/$(LP_CONFIG) HANDOFF_RELEASE=1.5 HANDOFF_HOTSPOTS=$(LP_HOTSPOTS)
+	  HANDOFF_RUN=build/signoff/$(LP_CONFIG) HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_HOTSPOTS=$(LP_HOTSPOTS)
 	$(MAKE) --no-print-directory ir-list $(GRADE_LEVEL) IR_RUN=build/signoff/$(GRADE_CONFIG)
 	$(MAKE) --no-print-directory handoff-folder $(GRADE_LEVEL) HANDOFF=$(HANDOFF_ROOT)/1ghz \
-	  HANDOFF_RUN=build/signoff/$(GRADE_CONFIG) HANDOFF_RELEASE=1.5 HANDOFF_HOTSPOTS=$(GRADE_HOTSPOTS)
-	$(MAKE) --no-print-directory ir-list $(FIX_LEVEL) IR_RUN=build/signoff/$(FIX_CONFIG)
-	$(MAKE) --no-print-directory handoff-folder $(FIX_LEVEL) HANDOFF=$(HANDOFF_ROOT)/compact \
-	  HANDOFF_RUN=build/signoff/$(FIX_CONFIG) HANDOFF_RELEASE=1.5 HANDOFF_HOTSPOTS=$(FIX_HOTSPOTS) \
+	  HANDOFF_RUN=build/signoff/$(GRADE_CONFIG) HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_HOTSPOTS=$(GRADE_HOTSPOTS)
+	$(MAKE) --no-print-directory ir-list $(COMPACT_LEVEL) IR_RUN=build/signoff/$(COMPACT_CONFIG)
+	$(MAKE) --no-print-directory handoff-folder $(COMPACT_LEVEL) HANDOFF=$(HANDOFF_ROOT)/compact \
+	  HANDOFF_RUN=build/signoff/$(COMPACT_CONFIG) HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_HOTSPOTS=$(COMPACT_HOTSPOTS) \
 	  HANDOFF_BUMPS=signoff/$(COMPACT_CONFIG)_bumps.toml
-	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --release 1.5 --out $(HANDOFF_ROOT)/MANIFEST.tsv \
+	python3 checks/handoff_manifest.py --index --folder $(HANDOFF_ROOT) --release $(HANDOFF_RELEASE) --out $(HANDOFF_ROOT)/MANIFEST.tsv \
 	  $(HANDOFF_GRADES)
 
 endif
 
 include checks/spare.mk
+include $(FIX_DIR)/rtl.mk $(FIX_DIR)/bench.mk

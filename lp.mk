@@ -64,29 +64,29 @@ $(LP_COMMITTED_VIEWS): views/lowpower/%: $(LP_BUILD)/views/% FORCE
 	cmp -s $< $@ || cp $< $@
 
 # power targets against release 1.1
-# The typical run measures both databases with the same configuration, each with its own
-# --out; the virus figures are those of the two sign-off runs.
-LP_TYPICAL := $(addprefix build/signoff-typical-,$(DESIGN)_eco1 $(LP_CONFIG))
+# Release 1.1 is no longer built, so its figures are the recorded ones. The part's virus
+# figures are those of its sign-off run, and its typical run is made here. A copy of the
+# recorded figures without one of them must be refused.
+LP_REFERENCE := $(LP_DIR)/reference.toml
 LP_SAVING_PCT := 15
 LP_LEAKAGE_SAVING_PCT := 40
 
 .PHONY: lp-typical lp-power
 lp-typical: lp-gds
 	mkdir -p build
-	signoff run signoff/$(DESIGN)_power_typical.toml -j $(THREADS) -D build=$(ECO_BUILD) --only power \
-	  --out build/signoff-typical-$(DESIGN)_eco1 > build/signoff-typical-$(DESIGN)_eco1.log 2>&1 & \
 	signoff run signoff/$(DESIGN)_power_typical.toml -j $(THREADS) -D build=$(LP_BUILD) --only power \
-	  --out build/signoff-typical-$(LP_CONFIG) > build/signoff-typical-$(LP_CONFIG).log 2>&1 & \
-	wait
-	for run in $(LP_TYPICAL); do \
-	  grep -E '^(PASS|FAIL|ERROR|SIGNOFF) |^figures' $$run.log || tail -20 $$run.log; \
-	  python3 checks/signoff_result.py $$run/report.json PARTIAL || exit 1; \
-	done
+	  --out build/signoff-typical-$(LP_CONFIG) > build/signoff-typical-$(LP_CONFIG).log 2>&1
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF) |^figures' build/signoff-typical-$(LP_CONFIG).log \
+	  || tail -20 build/signoff-typical-$(LP_CONFIG).log
+	python3 checks/signoff_result.py build/signoff-typical-$(LP_CONFIG)/report.json PARTIAL
 
 lp-power: lp-typical
-	python3 checks/power_targets.py --reference build/signoff/$(DESIGN)_eco1 --part build/signoff/$(LP_CONFIG) \
-	  --reference-typical build/signoff-typical-$(DESIGN)_eco1 --part-typical build/signoff-typical-$(LP_CONFIG) \
-	  --saving $(LP_SAVING_PCT) --leakage-saving $(LP_LEAKAGE_SAVING_PCT)
+	python3 checks/power_targets.py --reference-figures $(LP_REFERENCE) --part build/signoff/$(LP_CONFIG) \
+	  --part-typical build/signoff-typical-$(LP_CONFIG) --saving $(LP_SAVING_PCT) --leakage-saving $(LP_LEAKAGE_SAVING_PCT)
+	grep -v '^cells_typical_mw' $(LP_REFERENCE) > $(LP_BUILD)/reference_fault.toml
+	! python3 checks/power_targets.py --reference-figures $(LP_BUILD)/reference_fault.toml --part build/signoff/$(LP_CONFIG) \
+	  --part-typical build/signoff-typical-$(LP_CONFIG) --saving $(LP_SAVING_PCT) > $(LP_BUILD)/reference_fault.log 2>&1
+	grep 'FAIL .* has no cells_typical_mw' $(LP_BUILD)/reference_fault.log
 
 # floorplan picture of the part's routed design, drawn like the README's
 .PHONY: lp-picture

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Power targets of the low-power part against release 1.1, from sign-off runs of both.
+"""Power targets of a part against a reference, from sign-off runs of both.
 
 Standard-cell power is power_mw less macro_power_mw of a run's report.json; standard-cell
 leakage is the leakage of every instance in power/instances.tsv that is not a register file.
+A reference that is no longer built is given by its recorded figures instead.
 """
 import argparse
 import json
 import sys
+import tomllib
 
 
 def fail(msg):
@@ -52,18 +54,40 @@ def figures(folder):
     }
 
 
+def recorded(path):
+    try:
+        with open(path, "rb") as f:
+            values = tomllib.load(f)
+    except (OSError, ValueError) as e:
+        fail(f"no readable figures in {path}: {e}")
+    for key in ("cells_virus_mw", "macro_virus_mw", "cell_leakage_virus_mw", "cells_typical_mw"):
+        if not isinstance(values.get(key), (int, float)) or isinstance(values.get(key), bool):
+            fail(f"{path} has no {key}")
+    virus = {"cells": values["cells_virus_mw"], "macro": values["macro_virus_mw"],
+             "cell_leakage": values["cell_leakage_virus_mw"]}
+    return virus, {"cells": values["cells_typical_mw"]}
+
+
 def main():
     ap = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    ap.add_argument("--reference", required=True, help="the reference's virus run")
+    ap.add_argument("--reference", help="the reference's virus run")
     ap.add_argument("--part", required=True, help="the part's virus run")
-    ap.add_argument("--reference-typical", required=True, help="the reference's typical run")
+    ap.add_argument("--reference-typical", help="the reference's typical run")
+    ap.add_argument("--reference-figures", help="the reference's recorded figures, in place of its two runs")
     ap.add_argument("--part-typical", required=True, help="the part's typical run")
     ap.add_argument("--saving", type=float, required=True, help="least saving of standard-cell power, %%")
     ap.add_argument("--leakage-saving", type=float, help="least saving of standard-cell leakage, %%; without it the leakage is shown only")
     args = ap.parse_args()
 
-    ref, part = figures(args.reference), figures(args.part)
-    ref_typ, part_typ = figures(args.reference_typical), figures(args.part_typical)
+    if args.reference_figures:
+        if args.reference or args.reference_typical:
+            fail("give the reference's runs or its recorded figures, not both")
+        ref, ref_typ = recorded(args.reference_figures)
+    elif args.reference and args.reference_typical:
+        ref, ref_typ = figures(args.reference), figures(args.reference_typical)
+    else:
+        fail("no reference given")
+    part, part_typ = figures(args.part), figures(args.part_typical)
 
     rows = [
         ("standard cells, virus", ref["cells"], part["cells"], args.saving),

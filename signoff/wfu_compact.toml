@@ -1,5 +1,5 @@
 # compact part: the low-power part's function, speed and power in an outline 15% smaller, with
-# spare cells for metal-only fixes
+# spare cells for metal-only fixes and the issue port's gate bit
 include = ["signoff/wfu.limits.toml", "signoff/wfu_compact_bumps.toml"]
 design = "build/wfu_compact/src/design.json"
 patience = 3
@@ -82,7 +82,7 @@ to_ns = "virus_window_end_ns"
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "SEQ and NONSEQ are served alike, so only htrans[1] is read, and no register has a writable bit above bit 5"
+reason = "SEQ and NONSEQ are served alike, so only htrans[1] is read, and no register has a writable bit above bit 5 (CTRL.PORT_GATE_OFF is bit 3)"
 
 [[crossing]]
 scheme = "reset"

@@ -4,13 +4,13 @@ HAND_MUTANTS := python3 tests/hand_mutants.py
 
 .PHONY: eco-mutants counter-wrap counter-wrap-faults
 
-# hand mutants of URGENT_HOLD on release 1.1's bench
+# hand mutants of URGENT_HOLD on the grade's copy, release 1.1's function with the mends
 # Each must fail at least one run. A run that does not end within the time-out counts as a
 # catch, as it does in the sign-off's mutant check.
 ECO_MUTANTS ?= $(sort $(wildcard $(ECO_DIR)/mutants/*.patch))
 
-eco-mutants: eco-sources
-	$(HAND_MUTANTS) $(ECO_SRC) $(ECO_MUTANTS) --out $(TESTS_BUILD)/eco_mutants --threads $(THREADS) --hang-caught
+eco-mutants: grade-sources
+	$(HAND_MUTANTS) $(GRADE_SRC) $(ECO_MUTANTS) --out $(TESTS_BUILD)/eco_mutants --threads $(THREADS) --hang-caught
 
 # counter wrap at 2^32
 # The testbench presets each count inside wfu_regs, which the sign-off's bench may not do, so it
@@ -49,16 +49,16 @@ counter-wrap-faults: eco-sources
 	grep -H '^ERROR' $(foreach fault,$(WRAP_FAULTS),$(TESTS_BUILD)/counter_wrap_faults/$(basename $(notdir $(fault)))/run.default.log)
 
 # faults the bench must see in every run that reads the counter or tests the memory
-# URGENT_HOLD one too high and one too low fail each run that reads URGENT_HOLD, on release 1.1,
-# the grade and the part, and a wrong read-data bit of one register file fails the bist run of
-# release 1.0 through the memory-test monitor.
+# URGENT_HOLD one too high and one too low fail each run that reads URGENT_HOLD, on the grade and
+# the part, and a wrong read-data bit of one register file fails the bist run of release 1.0
+# through the memory-test monitor.
 URGENT_HOLD_FAULTS ?= $(sort $(wildcard $(ECO_DIR)/faults/*.patch))
 URGENT_HOLD_RUNS := --run '+test=random +seed=1' --run '+test=random +seed=2' --run '+test=random +seed=3' \
   --run +test=credit --run +test=urgent --run +test=ahb --run +test=reset --run +test=throughput --run +test=virus
-BENCH_FAULT_COPIES := eco1:$(ECO_SRC) $(GRADE):$(GRADE_SRC) lp:$(LP_SRC)
+BENCH_FAULT_COPIES := $(GRADE):$(GRADE_SRC) lp:$(LP_SRC)
 
 .PHONY: bench-faults
-bench-faults: eco-sources grade-sources lp-sources
+bench-faults: grade-sources lp-sources
 	$(call patched_copy,$(TESTS_BUILD)/release_src,$(ECO_SOURCES),)
 	@failed=0; \
 	for copy in $(BENCH_FAULT_COPIES); do \
