@@ -254,10 +254,11 @@ Resets
 ``hresetn`` resets the AHB bridge, must be held low for at least four
 ``hclk`` cycles, and is released synchronously to ``hclk``. Both clocks must
 run while their resets are asserted. The minimum widths let the bridge see
-every core reset, and it answers ERROR until the core has left reset. An AHB
-transfer in the first cycle after ``hresetn`` rises is taken. In
-``test_mode`` the core reset synchronizer is bypassed, and ``rst_n`` acts
-directly.
+every core reset, and it answers ERROR until the core has left reset. Only a
+transfer that the core performed before ``rst_n`` fell can still end OKAY, up
+to the fourth rising edge of ``hclk`` after the fall. An AHB transfer in the
+first cycle after ``hresetn`` rises is taken. In ``test_mode`` the core reset
+synchronizer is bypassed, and ``rst_n`` acts directly.
 
 During a core reset ``br_ready`` and ``iss_valid`` are low, and every pooled
 thread is dropped. The block's credit count restarts at ``CREDITS``, so the
@@ -315,9 +316,11 @@ The memory test runs on ``clk`` and tests the eight register files at once.
 It is started over AHB by writing ``BIST.START`` = 1, and is taken only when
 ``CTRL.INTAKE_EN`` is 0, no partial warp is in flight, no pool is live and the
 issue path is empty (``STATUS`` reads 0). Otherwise ``BIST.REFUSED`` is set
-and the test does not start. ``BIST.DONE`` is set 3,335 or 3,336 ``clk`` cycles
-after the AHB write that starts it (about 3.7 us), of which the test itself
-takes 3,329. The result is read from
+and the test does not start. A start written while the test runs is refused
+as well, and the running test ends as first started, with ``REFUSED`` still
+set. ``BIST.DONE`` is set 3,335 or 3,336 ``clk`` cycles after the AHB write
+that starts it (about 3.7 us), of which the test itself takes 3,329. The
+result is read from
 ``BIST``: ``DONE``, and one ``FAIL`` bit for each register file (bits 16 to
 19 for the directory ways 0 to 3, bits 20 to 23 for the lane-record groups of
 lanes 0-7, 8-15, 16-23 and 24-31). While the test runs, ``br_ready`` is low

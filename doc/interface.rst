@@ -234,7 +234,8 @@ A partial warp that needs a direct issue waits in the unit's one-entry
 direct-issue register. Joins and allocations go on while that register is
 full. A second partial warp that needs a direct issue while the register is
 full and cannot be issued in that cycle waits, the placements behind it wait
-with it, and the intake buffer fills.
+with it, and the intake buffer fills. Its placement is decided again by the
+rule above in every cycle that it waits.
 
 Selection and issue
 -------------------
@@ -245,7 +246,7 @@ not running. A waiting direct issue is committed first. Otherwise the
 selector's candidate is committed: the live pool with the least key, where the
 key is the pool's urgency bit (0 for urgent) followed by its PC, and ties go to
 the lower pool index. The candidate lags the pool state by four cycles, so a
-pool allocated in cycle n can be the candidate from cycle n + 4 at the
+pool that is live from cycle n can be the candidate from cycle n + 4 at the
 earliest, and the candidate need not be the least key at the moment it is
 committed. A pool is never committed twice.
 
@@ -297,19 +298,26 @@ are live and credits return within four cycles.
 Aging
 -----
 
-A prescaler shared by all pools ticks once every 16 cycles. Each live pool has
-a 6-bit age that is cleared at allocation and incremented, up to 63, at every
-tick. With ``limit`` equal to ``AGE.LIMIT``, or 63 when ``AGE.LIMIT`` is 0, a
-live pool whose age is at least ``limit`` is urgent. Urgent pools win over all
-others in the selector. A pool turns urgent at the end of a tick cycle T,
-and ``br_ready`` is then low from cycle T + 2 up to and including cycle c + 1,
-where c is the cycle in which the last urgent pool is committed. Only live pools age, and an allocation in a tick
-cycle leaves the age at 0. While ``br_ready`` is held low for urgency, the
-placements in flight finish, no new direct issue arrives, and the urgent pool
-is committed next. Aging cannot be disabled. A live pool is
-therefore committed within 16 x ``limit`` + ``POOLS`` + 32 cycles of its
-allocation, provided the receiver keeps returning credits and
-``CTRL.ISSUE_EN`` stays 1.
+A prescaler shared by all pools ticks first in the cycle that ends with the
+18th rising edge of ``clk`` after ``rst_n`` rises, and then in every 16th
+cycle. Each live pool has a 6-bit age that is cleared at allocation and
+incremented, up to 63, at every tick. With ``limit`` equal to ``AGE.LIMIT``, or
+63 when ``AGE.LIMIT`` is 0, a live pool whose age is at least ``limit`` is
+urgent. Urgent pools win over all others in the selector. A pool turns urgent
+at the end of a tick cycle T, and ``br_ready`` is then low from cycle T + 2 up
+to and including cycle c + 1, where c is the cycle in which the last urgent
+pool is committed. Only live pools age. An allocation's write cycle (W, the
+cycle before the pool is live) does not count, so a tick in it leaves the age
+at 0, while a tick in the next cycle counts. While ``br_ready`` is held low for
+urgency, the placements in flight finish and no further outcome is taken. An
+urgent pool is committed in the first cycle in which a commit is allowed, it is
+the selector's candidate and no direct issue waits. Its urgency reaches the
+candidate in cycle T + 5 at the earliest. A direct issue that the draining
+merge path still places, or an urgent pool of lesser key, is committed ahead of
+it, so several other warps can be committed between T and its commit. Aging
+cannot be disabled. A live pool is therefore committed within 16 x ``limit`` +
+``POOLS`` + 32 cycles of its allocation, provided the receiver keeps returning
+credits and ``CTRL.ISSUE_EN`` stays 1.
 
 Registers
 ---------
@@ -340,8 +348,13 @@ Reserved bits read 0 and ignore writes.
      - ``STATUS``
      - read only
      - 0x0
-     - bit 0 ``POOLS_LIVE`` (a pool is live), bit 1 ``BUSY`` (a partial warp or a
-       committed warp is in flight), bit 2 ``URGENT`` (an urgent pool waits)
+     - bit 0 ``POOLS_LIVE``: from the cycle after an allocation's write cycle
+       (W) until the end of the commit cycle of the last live pool. bit 1
+       ``BUSY``: an outcome in the intake buffer, a partial warp in the cycle
+       of its placement or the write cycle after it (L, W) or waiting for
+       direct issue, or a committed warp in the three cycles after its commit
+       (R, O and the port). bit 2 ``URGENT``: an urgent pool waits. ``STATUS``
+       is sampled in one core cycle of the transfer, as the counters are.
    * - 0x00C
      - ``BIST``
      - read/write
@@ -409,7 +422,8 @@ Reserved bits read 0 and ignore writes.
      - ``CREDIT_STALL``
      - read only
      - 0
-     - Cycles with a warp ready to commit and ``ISSUE_EN`` set but no credit
+     - Cycles in which a direct issue or the selector's candidate waits,
+       ``ISSUE_EN`` is set and no credit is left
    * - 0x068
      - ``URGENT_HOLD``
      - read only
@@ -456,7 +470,9 @@ Memory test
 Writing ``BIST.START`` = 1 starts the memory test only when ``INTAKE_EN`` is 0,
 no partial warp is in flight, no pool is live and the issue path is empty
 (``STATUS`` reads 0). Otherwise the write completes normally, the test does not
-start, and ``REFUSED`` is set. A start that is taken clears ``REFUSED``,
+start, and ``REFUSED`` is set. A start written while the test runs is refused
+in the same way. The running test then ends as first started, and ``REFUSED``
+stays set after ``DONE``. A start that is taken clears ``REFUSED``,
 ``DONE`` and ``FAIL`` and sets ``RUNNING``. The test runs March C- followed by a
 write-mask phase on all eight memories at once and ends within 4,096 cycles.
 It then clears ``RUNNING`` and sets ``DONE``, with one ``FAIL`` bit for each
@@ -480,9 +496,10 @@ transfers.
 Each register access crosses to the core domain and back, so the slave inserts
 wait states (``ahb_hreadyout`` low) until the core has performed the access.
 At 900 and 400 MHz a read from idle takes 3 or 4 wait states and a write 4 or
-5, depending on the phase of the clocks. A transfer that follows another
-closely waits for the previous handshake to finish, which adds up to three
-more.
+5, depending on the phase of the clocks. A transfer is from idle when at least
+two ``hclk`` cycles without a transfer to the unit lie between the end of the
+previous one and its address phase. A transfer that follows sooner waits for
+the previous handshake to finish, which adds up to three more.
 Every transfer completes within 16 ``hclk`` cycles of its data phase. Accesses
 are performed one at a time, in the order they were issued. ``ahb_hrdata`` is
 defined only in the last cycle of an OKAY read.
@@ -494,8 +511,11 @@ and has no effect when:
 * ``ahb_hsize`` is not 0b010 (word), or ``ahb_haddr[1:0]`` is not 0,
 * the address maps no register, or a read-only register is written, or the
   write-only ``CLEAR`` is read,
-* the core domain is in reset when the transfer is taken or before it
-  completes.
+* the core domain is in reset when the transfer is taken, or enters reset
+  before it completes. The exception is a transfer that the core performed
+  before ``rst_n`` fell. It can still end OKAY up to the fourth rising edge of
+  ``hclk`` after the fall, and a read then returns the value from before the
+  reset.
 
 Resets
 ------
@@ -509,7 +529,8 @@ running):
   every counter to zero,
 * holds ``br_ready`` and ``iss_valid`` low from the cycle in which ``rst_n``
   falls until the synchronized reset is released,
-* makes the AHB port answer ERROR to every transfer, including one in flight.
+* makes the AHB port answer ERROR to every transfer, including one in flight,
+  except one that the core performed before ``rst_n`` fell (see AHB-Lite port).
   The port serves transfers again once the fabric side has seen the core out of
   reset, at most 8 ``hclk`` cycles after ``rst_n`` rises.
 

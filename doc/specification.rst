@@ -254,9 +254,13 @@ C reads only flops (the direct-issue register, the selector's last register,
 the credit count and ``CTRL.ISSUE_EN``). With ``ISSUE_EN`` set and a credit
 available, a waiting direct issue commits first, and otherwise the candidate
 commits. An urgent pool wins in the tree through its key. While an urgent pool
-waits, ``br_ready`` is held low, so the merge path drains within a few cycles
-and the urgent pool commits next. A candidate passed over by direct issues
-waits at most until it turns urgent.
+waits, ``br_ready`` is held low, so the merge path drains within a few cycles.
+A pool that turns urgent at the end of cycle T reaches the candidate register
+with its urgent key in T + 5 at the earliest, and commits in the first cycle in
+which it stands there with no direct issue waiting. Direct issues placed by the
+draining merge path, and other urgent pools that win in the tree, commit ahead
+of it. A candidate passed over by direct issues therefore waits at most until
+it turns urgent and the merge path has drained.
 
 Read and output
 ~~~~~~~~~~~~~~~
@@ -354,8 +358,10 @@ reset synchronizer is bypassed from its pin.
        direct-issue register, selector and issue stages are emptied. The
        credit count returns to ``CREDITS``. The register block returns to its
        reset values.
-     - Once the synchronized core reset reaches the bridge, every transfer,
-       including one in flight, ends with ERROR.
+     - A transfer that the core performed before the fall can still end OKAY
+       up to the fourth rising edge of ``hclk`` after it, a read with the
+       value from before the reset. Every other transfer in flight, and every
+       one taken until the bridge has seen the release, ends with ERROR.
    * - ``rst_n`` released
      - The core side takes no request until it has seen the request low.
      - Transfers are served once the synchronized core reset has fallen.
@@ -387,13 +393,13 @@ run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 Memory BIST
 -----------
 
-One controller on ``clk`` (``wfu_bist``) runs a March C- test with a
-write-mask phase on all eight macros in parallel through the wrapper
-multiplexers. It is started and read back over AHB and reports done and one
-fail bit for each macro. A start is refused unless ``CTRL.INTAKE_EN`` is low, no
-pool is live and the issue path is empty. The test leaves every pool free,
-and its last write to every macro word is all zeros. These words are never
-used, because an allocation rewrites its directory word and all its lane
+One controller on ``clk`` (``wfu_bist``) runs a March C- test with a write-mask
+phase on all eight macros in parallel through the wrapper multiplexers. It is
+started and read back over AHB and reports done and one fail bit for each
+macro. A start is refused while the test runs, and unless ``CTRL.INTAKE_EN`` is
+low, no pool is live and the issue path is empty. The test leaves every pool
+free, and its last write to every macro word is all zeros. These words are
+never used, because an allocation rewrites its directory word and all its lane
 records. The macro model takes a fault to inject from a testbench package, so
 the fail bit of every macro is seen to set in simulation.
 

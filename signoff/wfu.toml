@@ -58,7 +58,7 @@ reason = "four-phase request and acknowledge of the AHB bridge, each through a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.addr", "u_ahb_bridge.wdata", "u_ahb_bridge.write"]
-reason = "address, write data and direction are held in hclk flops from before the request rises until the acknowledge returns, and the core side samples them only when the synchronized request rises"
+reason = "address, write data and direction load no later than the hclk edge that raises the request and hold until the acknowledge returns. The crossing max delay of one core period brings them to the core before the synchronized request can rise, and the core samples them only once it has risen"
 
 [[crossing]]
 scheme = "qualified"
