@@ -19,6 +19,10 @@ package wfu_ref_pkg;
   localparam int SELECTABLE_MAX = 7;
   localparam int SELECTOR_LAG = 4;
 
+  // placements per cycle that a stream with a fresh pc for every partial warp must reach
+  localparam real FRESH_UNIFORM_RATE_MIN = 0.990;
+  localparam real FRESH_DIVERGENT_RATE_MIN = 0.990;
+
   // aging
   localparam int AGE_TICK = 16;
   localparam int AGE_LIMIT_RESET = 32;
@@ -518,6 +522,16 @@ package wfu_ref_pkg;
   localparam logic [31:0] BIST_RUNNING = 32'h100;
   localparam logic [31:0] BIST_DONE = 32'h200;
   localparam logic [31:0] BIST_REFUSED = 32'h400;
+
+  // BUSY is set while a partial warp or a committed warp is in flight, and not for a pool that
+  // only waits for a commit
+  localparam logic [31:0] STATUS_POOLS_LIVE = 32'h1;
+  localparam logic [31:0] STATUS_BUSY = 32'h2;
+  localparam logic [31:0] STATUS_URGENT = 32'h4;
+
+  function automatic logic [31:0] status_value(bit pools_live, bit in_flight, bit urgent);
+    return (pools_live ? STATUS_POOLS_LIVE : 32'h0) | (in_flight ? STATUS_BUSY : 32'h0) | (urgent ? STATUS_URGENT : 32'h0);
+  endfunction
 
   function automatic logic [31:0] params_value(int sets = SETS, int credits = CREDITS);
     return {12'b0, 4'(credits), 8'(sets), 8'(WAYS * sets)};

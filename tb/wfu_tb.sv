@@ -3046,6 +3046,384 @@ module wfu_tb;
       seen.delete();
     endtask
 
+    // issue rate with the live pools below one input of the selector's root
+
+    int burst_ways = 1;
+    int join_cycles = 20000;
+    int fresh_cycles = 10000;
+
+    // warps left out at each end of a burst: the first ones are spent before any credit can
+    // return, and the last ones come from the few pools still live
+    localparam int BURST_EDGE = 8;
+
+    // pools in the lowest ways of every set, made live with ISSUE_EN 0 and then released, with
+    // every credit returned one to four cycles after its warp
+    task automatic test_burst();
+      int tags[$];
+      int count;
+      int first;
+      int last;
+      longint span;
+      int unsigned key;
+      bit keys[longint];
+      slot_t slot;
+      mask_t active;
+      count = burst_ways * sets;
+      first = BURST_EDGE;
+      last = count - 1 - BURST_EDGE;
+      if (burst_ways < 1 || burst_ways > WAYS || last <= first) begin
+        fail($sformatf("burst: %0d ways of %0d sets leave no warp between the first and the last %0d", burst_ways, sets, BURST_EDGE));
+        return;
+      end
+      if (credits < 8) begin
+        fail($sformatf("burst: %0d credits, where one warp a cycle with credits returned within four cycles needs 8", credits));
+        return;
+      end
+
+      // one pool in each way of every set, with pcs in random order
+      reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
+      collect = 1'b1;
+      seen.delete();
+      for (int way = 0; way < burst_ways; way++) begin
+        for (int set = 0; set < sets; set++) begin
+          if (!pick_slot(32'hFF << (8 * way), 8, slot, active)) begin
+            fail("burst: no warp slot with free lanes");
+          end
+          key = rng.below(1 << 20);
+          while (keys.exists({set, key})) begin
+            key = rng.below(1 << 20);
+          end
+          keys[{set, key}] = 1'b1;
+          tags.push_back(offer_uniform(slot, active, pc_in_set(set, key, sets)));
+        end
+      end
+      foreach (tags[i]) begin
+        wait_accepted(tags[i]);
+      end
+      tick(SELECTABLE_MAX + 10);
+      if (seen.size() != 0) begin
+        fail($sformatf("burst: %0d warps issued with ISSUE_EN 0", seen.size()));
+      end
+
+      // release
+      receiver(RX_LATE, 0, 3);
+      reg_write(REG_CTRL, 32'h7);
+      drain("burst");
+      if (seen.size() != count) begin
+        fail($sformatf("burst: %0d warps for %0d pools", seen.size(), count));
+      end else begin
+        span = seen[last].cycle - seen[first].cycle;
+        $display("burst: %0d pools in ways 0 to %0d, warps %0d to %0d reached the port in %0d cycles (%0d at one warp a cycle)",
+                 count, burst_ways - 1, first + 1, last + 1, span, last - first);
+        if (span != last - first) begin
+          fail($sformatf("burst: warps %0d to %0d of %0d took %0d cycles, expected %0d at one warp a cycle",
+                         first + 1, last + 1, count, span, last - first));
+        end
+      end
+      collect = 1'b0;
+      seen.delete();
+      receiver(RX_PROMPT);
+      tick(40);
+      check_counters("burst");
+    endtask
+
+    // uniform outcomes every cycle to one pc in each set, chosen at random, with each pc's partial
+    // warps taking its next four lanes in turn, so that many of them join
+    task automatic test_join_stream();
+      pc_t pcs[$];
+      int group[$];
+      int choice;
+      int low_cycles;
+      int idle_cycles;
+      int held;
+      longint start_parts;
+      longint start_cycle;
+      longint start_stalls;
+      longint stalled;
+      longint measured;
+      logic [31:0] start_value[3];
+      logic [31:0] end_value[3];
+      logic [11:0] counter[3];
+      mask_t lanes;
+      slot_t slot;
+      mask_t active;
+      real rate;
+      counter = '{REG_MERGES, REG_JOINS, REG_URGENT};
+      reg_write(REG_AGE, 32'(AGE_LIMIT_RESET));
+      receiver(RX_PROMPT);
+      for (int i = 0; i < 3; i++) begin
+        read_counter(counter[i], start_value[i]);
+      end
+      for (int set = 0; set < sets; set++) begin
+        pcs.push_back(fresh_pc(set));
+        group.push_back(0);
+      end
+      low_cycles = 0;
+      idle_cycles = 0;
+      held = 0;
+      start_parts = 0;
+      start_cycle = 0;
+      start_stalls = 0;
+      for (int c = 0; c <= 200 + join_cycles; c++) begin
+        @(negedge clk);
+        if (c == 200) begin
+          start_parts = parts_accepted;
+          start_cycle = cycle;
+          start_stalls = counts.intake_stall;
+        end
+        if (c >= 200 && c < 200 + join_cycles) begin
+          low_cycles += (br_ready !== 1'b1);
+          idle_cycles += (br_valid !== 1'b1);
+          held += (br_valid === 1'b1 && br_ready !== 1'b1 && ready_expected);
+        end
+        while (offers.size() < 3) begin
+          choice = rng.below(sets);
+          lanes = 32'hF << (4 * group[choice]);
+          if (!pick_slot(lanes, 4, slot, active)) begin
+            break;
+          end
+          group[choice] = (group[choice] + 1) % 8;
+          void'(offer_uniform(slot, active, pcs[choice]));
+        end
+      end
+      measured = cycle - start_cycle;
+      rate = real'(parts_accepted - start_parts) / real'(measured);
+      stalled = counts.intake_stall - start_stalls;
+      drain("join stream");
+      tick(40);
+      for (int i = 0; i < 3; i++) begin
+        read_counter(counter[i], end_value[i]);
+      end
+      $display("join stream: %0.3f placements per cycle over %0d cycles, br_ready low in %0d, %0d stalled cycles, %0d of them with room in the intake buffer, %0d of %0d partial warps joined, %0d urgent commits",
+               rate, measured, low_cycles, stalled, held, end_value[1] - start_value[1],
+               end_value[0] - start_value[0], end_value[2] - start_value[2]);
+      if (low_cycles != 0) begin
+        fail($sformatf("join stream: br_ready low in %0d of %0d cycles with a uniform outcome offered in every cycle",
+                       low_cycles, measured));
+      end
+      if (idle_cycles != 0) begin
+        fail($sformatf("join stream: no outcome offered in %0d cycles for want of free lanes", idle_cycles));
+      end
+      if (end_value[1] == start_value[1]) begin
+        fail("join stream: no partial warp joined a pool");
+      end
+      check_counters("join stream");
+    endtask
+
+    logic [31:0] urgent_mark[2];
+    bit urgent_marked[2];
+
+    task automatic mark_urgent(int index);
+      logic [31:0] value;
+      reg_read(REG_URGENT, value);
+      urgent_mark[index] = value;
+      urgent_marked[index] = 1'b1;
+    endtask
+
+    // Every partial warp brings a fresh pc and a full mask, so pools are never joined and the ones
+    // of high pc wait until they turn urgent. The measurement starts once the first pools can have
+    // turned urgent.
+    task automatic fresh_stream(int limit, bit divergent, real bar, output real rate);
+      int warm;
+      int missed;
+      longint start_parts;
+      longint start_cycle;
+      longint start_stalls;
+      longint stalled;
+      longint waiting;
+      longint measured;
+      int held;
+      slot_t slot;
+      mask_t active;
+      mask_t taken;
+      string name;
+      name = $sformatf("fresh pcs, %s, AGE.LIMIT %0d", string'(divergent ? "divergent" : "uniform"), limit);
+      receiver(RX_PROMPT);
+      reg_write(REG_AGE, 32'(limit));
+      tick(AGE_TICK + 4);
+      warm = AGE_TICK * limit + 300;
+      urgent_marked = '{1'b0, 1'b0};
+      missed = 0;
+      waiting = 0;
+      held = 0;
+      start_parts = 0;
+      start_cycle = 0;
+      start_stalls = 0;
+      for (int c = 0; c <= warm + fresh_cycles; c++) begin
+        @(negedge clk);
+        if (c == warm) begin
+          start_parts = parts_accepted;
+          start_cycle = cycle;
+          start_stalls = counts.intake_stall;
+          fork
+            mark_urgent(0);
+          join_none
+        end
+        if (c >= warm && c < warm + fresh_cycles) begin
+          waiting += board.parts.size();
+          held += (br_valid === 1'b1 && br_ready !== 1'b1 && ready_expected);
+        end
+        if (divergent) begin
+          if (c % 2 == 0) begin
+            if (pick_slot('1, LANES, slot, active)) begin
+              taken = rng.mask(50);
+              if (taken == 0 || taken == '1) begin
+                taken = 32'h0000_FFFF;
+              end
+              void'(offer(slot, active, taken, random_pc(), random_pc()));
+            end else if (c > warm && offers.size() == 0) begin
+              missed++;
+            end
+          end
+        end else begin
+          while (offers.size() < 3 && pick_slot('1, LANES, slot, active)) begin
+            void'(offer_uniform(slot, active, random_pc()));
+          end
+          if (c > warm && offers.size() == 0) begin
+            missed++;
+          end
+        end
+      end
+      measured = cycle - start_cycle;
+      rate = real'(parts_accepted - start_parts) / real'(measured);
+      stalled = counts.intake_stall - start_stalls;
+      fork
+        mark_urgent(1);
+      join_none
+      drain(name);
+      while (!urgent_marked[0] || !urgent_marked[1]) begin
+        tick();
+      end
+
+      // each partial warp waiting holds a pool of its own, but for the few in the pipeline
+      $display("%s: %0.3f placements per cycle over %0d cycles (bar %0.3f), %0d stalled cycles, %0d of them with room in the intake buffer, %0d urgent commits, %0.1f pools live on average, %0d outcomes missed for want of a free warp slot",
+               name, rate, measured, bar, stalled, held, urgent_mark[1] - urgent_mark[0], real'(waiting) / real'(measured), missed);
+      if (rate < bar) begin
+        fail($sformatf("%s: %0.3f placements per cycle, below %0.3f", name, rate, bar));
+      end
+      if (missed != 0) begin
+        fail($sformatf("%s: %0d outcomes missed for want of a free warp slot", name, missed));
+      end
+    endtask
+
+    task automatic test_fresh_stream();
+      real rate[2][2];
+      int limits[2] = '{AGE_LIMIT_RESET, 63};
+      for (int i = 0; i < 2; i++) begin
+        for (int divergent = 0; divergent < 2; divergent++) begin
+          fresh_stream(limits[i], divergent != 0, (divergent != 0) ? FRESH_DIVERGENT_RATE_MIN : FRESH_UNIFORM_RATE_MIN,
+                       rate[i][divergent]);
+        end
+      end
+      reg_write(REG_AGE, 32'(AGE_LIMIT_RESET));
+      tick(40);
+      check_counters("fresh pcs");
+      for (int i = 0; i < 2; i++) begin
+        $display("fresh pcs, AGE.LIMIT %0d: %0.3f uniform and %0.3f divergent placements per cycle", limits[i], rate[i][0], rate[i][1]);
+      end
+    endtask
+
+    // STATUS.BUSY
+
+    // STATUS read while the port shows a warp in one of the two cycles after each cycle of the
+    // read, so that a committed warp is in flight in every cycle in which the read can sample it
+    task automatic status_in_flight(output logic [31:0] value, output int uncovered);
+      longint read_start;
+      longint read_end;
+      bit at_port[longint];
+      collect = 1'b1;
+      seen.delete();
+      reg_write(REG_CTRL, 32'h7);
+      read_start = cycle;
+      reg_read(REG_STATUS, value);
+      read_end = cycle;
+      drain("status");
+      foreach (seen[i]) begin
+        at_port[seen[i].cycle] = 1'b1;
+      end
+      uncovered = 0;
+      for (longint c = read_start; c <= read_end; c++) begin
+        if (!at_port.exists(c + 1) && !at_port.exists(c + 2)) begin
+          uncovered++;
+        end
+      end
+      collect = 1'b0;
+      seen.delete();
+    endtask
+
+    task automatic test_status();
+      logic [31:0] value[4];
+      int tags[$];
+      int uncovered;
+      slot_t slot;
+      mask_t active;
+
+      // one pool waits for ISSUE_EN
+      reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
+      tags.push_back(offer_uniform(new_slot(), 32'h0000_00FF, fresh_pc(3)));
+      wait_accepted(tags[0]);
+      tick(100);
+      reg_read(REG_STATUS, value[0]);
+      if (value[0] !== status_value(1'b1, 1'b0, 1'b0)) begin
+        fail($sformatf("status: STATUS reads %08h with one pool waiting for ISSUE_EN, expected %08h",
+                       value[0], status_value(1'b1, 1'b0, 1'b0)));
+      end
+      reg_write(REG_CTRL, 32'h7);
+      drain("status");
+      tick(20);
+      reg_expect(REG_STATUS, status_value(1'b0, 1'b0, 1'b0), "status: idle after ISSUE_EN was set");
+
+      // one pool waits for a credit that the receiver never returns
+      use_up_credits();
+      tags.delete();
+      tags.push_back(offer_uniform(new_slot(), 32'h0000_FF00, fresh_pc(9)));
+      wait_accepted(tags[0]);
+      tick(100);
+      reg_read(REG_STATUS, value[1]);
+      if (value[1] !== status_value(1'b1, 1'b0, 1'b0)) begin
+        fail($sformatf("status: STATUS reads %08h with one pool waiting for a credit, expected %08h",
+                       value[1], status_value(1'b1, 1'b0, 1'b0)));
+      end
+      receiver(RX_PROMPT);
+      drain("status");
+      tick(20);
+      reg_expect(REG_STATUS, status_value(1'b0, 1'b0, 1'b0), "status: idle after the credits returned");
+
+      // every pool live with ISSUE_EN 0, then released with STATUS read while warps are committed
+      reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
+      tags.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        for (int set = 0; set < sets; set++) begin
+          if (!pick_slot(32'hFF << (8 * way), 8, slot, active)) begin
+            fail("status: no warp slot with free lanes");
+          end
+          tags.push_back(offer_uniform(slot, active, fresh_pc(set)));
+        end
+      end
+      foreach (tags[i]) begin
+        wait_accepted(tags[i]);
+      end
+      tick(SELECTABLE_MAX + 10);
+      reg_read(REG_STATUS, value[2]);
+      if (value[2] !== status_value(1'b1, 1'b0, 1'b0)) begin
+        fail($sformatf("status: STATUS reads %08h with %0d pools waiting for ISSUE_EN, expected %08h",
+                       value[2], pools, status_value(1'b1, 1'b0, 1'b0)));
+      end
+      status_in_flight(value[3], uncovered);
+      if (uncovered != 0) begin
+        fail($sformatf("status: %0d cycles of the STATUS read had no warp committed in the two cycles before, so the read cannot show BUSY for a committed warp",
+                       uncovered));
+      end else if (value[3] !== status_value(1'b1, 1'b1, 1'b0)) begin
+        fail($sformatf("status: STATUS reads %08h while warps are committed in every cycle, expected %08h",
+                       value[3], status_value(1'b1, 1'b1, 1'b0)));
+      end
+      tick(20);
+      reg_expect(REG_STATUS, status_value(1'b0, 1'b0, 1'b0), "status: idle at the end");
+      $display("status: %08h with a pool waiting for ISSUE_EN, %08h with one waiting for a credit, %08h with %0d waiting for ISSUE_EN, %08h while warps are committed",
+               value[0], value[1], value[2], pools, value[3]);
+      check_counters("status");
+    endtask
+
     // power virus
 
     task automatic test_virus();
@@ -3106,13 +3484,26 @@ module wfu_tb;
       case (test_name)
         "random": test_random();
         "merge": test_merge();
-        "order": test_order();
+        "order": begin
+          test_order();
+          tests.burst_ways = 1;
+          test_burst();
+          tests.burst_ways = 2;
+          test_burst();
+        end
         "credit": test_credit();
         "urgent": test_urgent();
-        "ahb": test_ahb();
+        "ahb": begin
+          test_ahb();
+          test_status();
+        end
         "reset": test_reset();
         "bist": test_bist();
-        "throughput": test_throughput();
+        "throughput": begin
+          test_throughput();
+          test_join_stream();
+          test_fresh_stream();
+        end
         "virus": test_virus();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
@@ -3154,7 +3545,7 @@ module wfu_tb;
     end
     case (test_name)
       "virus": watchdog_cycles = 40000 + 2 * tests.window;
-      "throughput": watchdog_cycles = 60000 + 12 * tests.window;
+      "throughput": watchdog_cycles = 60000 + 12 * tests.window + 2 * tests.join_cycles + 5 * tests.fresh_cycles;
       "bist": watchdog_cycles = 80000;
       default: watchdog_cycles = 60000;
     endcase

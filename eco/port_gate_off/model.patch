@@ -9,7 +9,7 @@
  
    // latency, in clk cycles from the acceptance of the outcome
    localparam int IDLE_POOL_LATENCY = 11;
-@@ -516,6 +516,7 @@
+@@ -520,6 +520,7 @@
    localparam logic [31:0] CTRL_INTAKE_EN = 32'h1;
    localparam logic [31:0] CTRL_ISSUE_EN = 32'h2;
    localparam logic [31:0] CTRL_COUNT_EN = 32'h4;
@@ -17,7 +17,7 @@
    localparam logic [31:0] BIST_START = 32'h1;
    localparam logic [31:0] BIST_RUNNING = 32'h100;
    localparam logic [31:0] BIST_DONE = 32'h200;
-@@ -543,7 +544,7 @@
+@@ -557,7 +558,7 @@
    // bits that read back what was written
    function automatic logic [31:0] reg_stored_bits(logic [11:0] address);
      case (address)

@@ -379,7 +379,61 @@
        build_hot_pcs(1);
        receiver(RX_LATE, 0, 3);
        traffic(1500, 80, 60, 50);
-@@ -3783,6 +3856,188 @@
+@@ -3777,7 +3850,7 @@
+       end
+ 
+       // one pool in each way of every set, with pcs in random order
+-      reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
++      reg_write(REG_CTRL, ctrl_word(CTRL_INTAKE_EN | CTRL_COUNT_EN));
+       collect = 1'b1;
+       seen.delete();
+       for (int way = 0; way < burst_ways; way++) begin
+@@ -3803,7 +3876,7 @@
+ 
+       // release
+       receiver(RX_LATE, 0, 3);
+-      reg_write(REG_CTRL, 32'h7);
++      reg_write(REG_CTRL, ctrl_word(32'h7));
+       drain("burst");
+       if (seen.size() != count) begin
+         fail($sformatf("burst: %0d warps for %0d pools", seen.size(), count));
+@@ -4029,7 +4102,7 @@
+       bit at_port[longint];
+       collect = 1'b1;
+       seen.delete();
+-      reg_write(REG_CTRL, 32'h7);
++      reg_write(REG_CTRL, ctrl_word(32'h7));
+       read_start = cycle;
+       reg_read(REG_STATUS, value);
+       read_end = cycle;
+@@ -4055,7 +4128,7 @@
+       mask_t active;
+ 
+       // one pool waits for ISSUE_EN
+-      reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
++      reg_write(REG_CTRL, ctrl_word(CTRL_INTAKE_EN | CTRL_COUNT_EN));
+       tags.push_back(offer_uniform(new_slot(), 32'h0000_00FF, fresh_pc(3)));
+       wait_accepted(tags[0]);
+       tick(100);
+@@ -4064,7 +4137,7 @@
+         fail($sformatf("status: STATUS reads %08h with one pool waiting for ISSUE_EN, expected %08h",
+                        value[0], status_value(1'b1, 1'b0, 1'b0)));
+       end
+-      reg_write(REG_CTRL, 32'h7);
++      reg_write(REG_CTRL, ctrl_word(32'h7));
+       drain("status");
+       tick(20);
+       reg_expect(REG_STATUS, status_value(1'b0, 1'b0, 1'b0), "status: idle after ISSUE_EN was set");
+@@ -4086,7 +4159,7 @@
+       reg_expect(REG_STATUS, status_value(1'b0, 1'b0, 1'b0), "status: idle after the credits returned");
+ 
+       // every pool live with ISSUE_EN 0, then released with STATUS read while warps are committed
+-      reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
++      reg_write(REG_CTRL, ctrl_word(CTRL_INTAKE_EN | CTRL_COUNT_EN));
+       tags.delete();
+       for (int way = 0; way < WAYS; way++) begin
+         for (int set = 0; set < sets; set++) begin
+@@ -4161,6 +4234,188 @@
        $display("FIGURE virus_window_end_ns %0.1f", window_end_ns);
      endtask
  
@@ -568,22 +622,18 @@
      task automatic read_params();
        logic [31:0] value;
        reg_read(REG_PARAMS, value);
-@@ -3809,7 +4064,13 @@
-         "order": test_order();
-         "credit": test_credit();
-         "urgent": test_urgent();
--        "ahb": test_ahb();
-+        "ahb": begin
-+          test_ahb();
+@@ -4196,6 +4451,10 @@
+         "ahb": begin
+           test_ahb();
+           test_status();
 +          // The port gate checks write the bit themselves, so a run that sets it leaves them out.
 +          if (gate_run < 0) begin
 +            test_port_gate();
 +          end
-+        end
+         end
          "reset": test_reset();
          "bist": test_bist();
-         "throughput": test_throughput();
-@@ -3817,6 +4078,12 @@
+@@ -4208,6 +4467,12 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        drain("end of test");
@@ -596,7 +646,7 @@
        finish_bench();
      endtask
  
-@@ -3839,6 +4106,11 @@
+@@ -4230,6 +4495,11 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");

@@ -8,7 +8,7 @@
  
    // latency, in clk cycles from the acceptance of the outcome
    localparam int IDLE_POOL_LATENCY = 11;
-@@ -509,7 +510,8 @@
+@@ -513,7 +514,8 @@
    localparam logic [11:0] REG_URGENT = 12'h05C;
    localparam logic [11:0] REG_INTAKE_STALL = 12'h060;
    localparam logic [11:0] REG_CREDIT_STALL = 12'h064;
@@ -18,8 +18,8 @@
  
    localparam logic [31:0] CTRL_INTAKE_EN = 32'h1;
    localparam logic [31:0] CTRL_ISSUE_EN = 32'h2;
-@@ -520,13 +522,13 @@
-   localparam logic [31:0] BIST_REFUSED = 32'h400;
+@@ -534,13 +536,13 @@
+   endfunction
  
    function automatic logic [31:0] params_value(int sets = SETS, int credits = CREDITS);
 -    return {12'b0, 4'(credits), 8'(sets), 8'(WAYS * sets)};
@@ -34,7 +34,7 @@
      endcase
    endfunction
  
-@@ -582,6 +584,7 @@
+@@ -596,6 +598,7 @@
        REG_URGENT: return "URGENT";
        REG_INTAKE_STALL: return "INTAKE_STALL";
        REG_CREDIT_STALL: return "CREDIT_STALL";
@@ -42,7 +42,7 @@
        default: return $sformatf("0x%03h", address);
      endcase
    endfunction
-@@ -595,9 +598,567 @@
+@@ -609,9 +612,567 @@
      longint intake_stall;
    } count_t;
  

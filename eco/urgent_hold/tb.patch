@@ -936,7 +936,7 @@
        check_counters("throughput");
  
        $display("FIGURE uniform_merge_rate %0.3f", uniform_rate);
-@@ -3090,6 +3786,9 @@
+@@ -3468,6 +4164,9 @@
      task automatic read_params();
        logic [31:0] value;
        reg_read(REG_PARAMS, value);
@@ -946,7 +946,7 @@
        if (value[15:8] >= 16 && value[15:8] <= SETS_MAX && value[7:0] == 8'(WAYS * value[15:8]) && value[19:16] != 0) begin
          sets = value[15:8];
          pools = WAYS * sets;
-@@ -3099,6 +3798,7 @@
+@@ -3477,6 +4176,7 @@
        end
        model = new(sets);
        account = new(credits);
@@ -954,7 +954,7 @@
        $display("configuration: %0d sets, %0d pools, %0d credits", sets, pools, credits);
      endtask
  
-@@ -3145,6 +3845,7 @@
+@@ -3528,6 +4228,7 @@
      board = new();
      account = new(credits);
      model = new(sets);
