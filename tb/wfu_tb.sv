@@ -3049,6 +3049,7 @@ module wfu_tb;
     // issue rate with the live pools below one input of the selector's root
 
     int burst_ways = 1;
+    bit burst_rising = 1'b0;
     int join_cycles = 20000;
     int fresh_cycles = 10000;
 
@@ -3080,7 +3081,7 @@ module wfu_tb;
         return;
       end
 
-      // one pool in each way of every set, with pcs in random order
+      // one pool in each way of every set, with pcs in random order or rising with the pool index
       reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
       collect = 1'b1;
       seen.delete();
@@ -3089,7 +3090,7 @@ module wfu_tb;
           if (!pick_slot(32'hFF << (8 * way), 8, slot, active)) begin
             fail("burst: no warp slot with free lanes");
           end
-          key = rng.below(1 << 20);
+          key = burst_rising ? pool_index(way, set, sets) + 1 : rng.below(1 << 20);
           while (keys.exists({set, key})) begin
             key = rng.below(1 << 20);
           end
@@ -3113,8 +3114,8 @@ module wfu_tb;
         fail($sformatf("burst: %0d warps for %0d pools", seen.size(), count));
       end else begin
         span = seen[last].cycle - seen[first].cycle;
-        $display("burst: %0d pools in ways 0 to %0d, warps %0d to %0d reached the port in %0d cycles (%0d at one warp a cycle)",
-                 count, burst_ways - 1, first + 1, last + 1, span, last - first);
+        $display("burst: %0d pools in ways 0 to %0d, pcs %s, warps %0d to %0d reached the port in %0d cycles (%0d at one warp a cycle)",
+                 count, burst_ways - 1, burst_rising ? "rising" : "random", first + 1, last + 1, span, last - first);
         if (span != last - first) begin
           fail($sformatf("burst: warps %0d to %0d of %0d took %0d cycles, expected %0d at one warp a cycle",
                          first + 1, last + 1, count, span, last - first));
@@ -3489,6 +3490,8 @@ module wfu_tb;
           tests.burst_ways = 1;
           test_burst();
           tests.burst_ways = 2;
+          test_burst();
+          tests.burst_rising = 1'b1;
           test_burst();
         end
         "credit": test_credit();

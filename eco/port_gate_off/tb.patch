@@ -379,16 +379,16 @@
        build_hot_pcs(1);
        receiver(RX_LATE, 0, 3);
        traffic(1500, 80, 60, 50);
-@@ -3777,7 +3850,7 @@
+@@ -3778,7 +3851,7 @@
        end
  
-       // one pool in each way of every set, with pcs in random order
+       // one pool in each way of every set, with pcs in random order or rising with the pool index
 -      reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
 +      reg_write(REG_CTRL, ctrl_word(CTRL_INTAKE_EN | CTRL_COUNT_EN));
        collect = 1'b1;
        seen.delete();
        for (int way = 0; way < burst_ways; way++) begin
-@@ -3803,7 +3876,7 @@
+@@ -3804,7 +3877,7 @@
  
        // release
        receiver(RX_LATE, 0, 3);
@@ -397,7 +397,7 @@
        drain("burst");
        if (seen.size() != count) begin
          fail($sformatf("burst: %0d warps for %0d pools", seen.size(), count));
-@@ -4029,7 +4102,7 @@
+@@ -4030,7 +4103,7 @@
        bit at_port[longint];
        collect = 1'b1;
        seen.delete();
@@ -406,7 +406,7 @@
        read_start = cycle;
        reg_read(REG_STATUS, value);
        read_end = cycle;
-@@ -4055,7 +4128,7 @@
+@@ -4056,7 +4129,7 @@
        mask_t active;
  
        // one pool waits for ISSUE_EN
@@ -415,7 +415,7 @@
        tags.push_back(offer_uniform(new_slot(), 32'h0000_00FF, fresh_pc(3)));
        wait_accepted(tags[0]);
        tick(100);
-@@ -4064,7 +4137,7 @@
+@@ -4065,7 +4138,7 @@
          fail($sformatf("status: STATUS reads %08h with one pool waiting for ISSUE_EN, expected %08h",
                         value[0], status_value(1'b1, 1'b0, 1'b0)));
        end
@@ -424,7 +424,7 @@
        drain("status");
        tick(20);
        reg_expect(REG_STATUS, status_value(1'b0, 1'b0, 1'b0), "status: idle after ISSUE_EN was set");
-@@ -4086,7 +4159,7 @@
+@@ -4087,7 +4160,7 @@
        reg_expect(REG_STATUS, status_value(1'b0, 1'b0, 1'b0), "status: idle after the credits returned");
  
        // every pool live with ISSUE_EN 0, then released with STATUS read while warps are committed
@@ -433,7 +433,7 @@
        tags.delete();
        for (int way = 0; way < WAYS; way++) begin
          for (int set = 0; set < sets; set++) begin
-@@ -4161,6 +4234,188 @@
+@@ -4162,6 +4235,188 @@
        $display("FIGURE virus_window_end_ns %0.1f", window_end_ns);
      endtask
  
@@ -622,7 +622,7 @@
      task automatic read_params();
        logic [31:0] value;
        reg_read(REG_PARAMS, value);
-@@ -4196,6 +4451,10 @@
+@@ -4199,6 +4454,10 @@
          "ahb": begin
            test_ahb();
            test_status();
@@ -633,7 +633,7 @@
          end
          "reset": test_reset();
          "bist": test_bist();
-@@ -4208,6 +4467,12 @@
+@@ -4211,6 +4470,12 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        drain("end of test");
@@ -646,7 +646,7 @@
        finish_bench();
      endtask
  
-@@ -4230,6 +4495,11 @@
+@@ -4233,6 +4498,11 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
