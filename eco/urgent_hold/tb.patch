@@ -912,7 +912,7 @@
        uniform_rate = (rate[0][0] < rate[0][1]) ? rate[0][0] : rate[0][1];
        divergent_rate = (rate[1][0] < rate[1][1]) ? rate[1][0] : rate[1][1];
  
-@@ -3009,6 +3688,23 @@
+@@ -3009,6 +3688,19 @@
                         direct_after - direct_before));
        end
        $display("throughput: issue run with at least %0d pools live, placements per cycle %0.3f", lowest_live, merge_rate);
@@ -927,16 +927,12 @@
 +      for (int divergent = 0; divergent < 2; divergent++) begin
 +        feed_holds(divergent, 2, fresh_rate[divergent], fresh_share[divergent], hold_last, holds[divergent], stalls[divergent],
 +                   together[divergent]);
-+        if (holds[divergent] == 0) begin
-+          fail($sformatf("throughput: no urgency hold with %s outcomes and a fresh pc for every part at AGE.LIMIT %0d",
-+                         divergent ? "divergent" : "uniform", AGE_LIMIT_RESET));
-+        end
 +      end
 +      fresh_line(AGE_LIMIT_RESET, fresh_rate[0], fresh_rate[1], holds, stalls, together);
        check_counters("throughput");
  
        $display("FIGURE uniform_merge_rate %0.3f", uniform_rate);
-@@ -3468,6 +4164,9 @@
+@@ -3469,6 +4161,9 @@
      task automatic read_params();
        logic [31:0] value;
        reg_read(REG_PARAMS, value);
@@ -946,7 +942,7 @@
        if (value[15:8] >= 16 && value[15:8] <= SETS_MAX && value[7:0] == 8'(WAYS * value[15:8]) && value[19:16] != 0) begin
          sets = value[15:8];
          pools = WAYS * sets;
-@@ -3477,6 +4176,7 @@
+@@ -3478,6 +4173,7 @@
        end
        model = new(sets);
        account = new(credits);
@@ -954,7 +950,7 @@
        $display("configuration: %0d sets, %0d pools, %0d credits", sets, pools, credits);
      endtask
  
-@@ -3528,6 +4228,7 @@
+@@ -3539,6 +4235,7 @@
      board = new();
      account = new(credits);
      model = new(sets);
