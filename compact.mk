@@ -125,9 +125,9 @@ compact-area: compact-gds
 
 # floorplan picture of the part, spare groups marked
 .PHONY: compact-picture
-compact-picture: runs/r25_compact_floorplan.png
+compact-picture: runs/r31_compact_floorplan.png
 
-runs/r25_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_picture.py
+runs/r31_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(COMPACT_BUILD)/final.def \
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --spares 'spare_g(\d+)_' --out $@
 

@@ -73,9 +73,9 @@ GRADE_HOTSPOTS := runs/r31_1ghz_ir_hot_spots.rst
 
 # floorplan picture of the grade's routed design, drawn like the README's
 .PHONY: grade-picture
-grade-picture: runs/r15_1ghz_floorplan.png
+grade-picture: runs/r31_1ghz_floorplan.png
 
-runs/r15_1ghz_floorplan.png: $(GRADE_BUILD)/final.def flow/floorplan_picture.py
+runs/r31_1ghz_floorplan.png: $(GRADE_BUILD)/final.def flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(GRADE_BUILD)/final.def --lef "$(CELL_LEFS)" --width $(FLOORPLAN_WIDTH) --out $@
 
 endif
