@@ -76,16 +76,24 @@ def main():
     flop = matches[0]
     last = chain[-1]
     position = chain.index(flop)
-    if flop == last or position == len(chain) - 2:
-        sys.exit(f"{args.flop} is already at or next to the end of chain {args.chain}")
+    if flop == last:
+        sys.exit(f"{args.flop} is already at the end of chain {args.chain}")
 
     # The scan inputs change nets, and so do the first loads on the way out of each flop, so
-    # that the flops trade places while their functional loads stay.
+    # that the flops trade places while their functional loads stay. A first stage next to the
+    # end takes the last flop's output instead, and hands its own to the scan output.
     moves = []
-    for here, there in ((flop, last), (last, flop)):
-        moves.append(((here, "SI"), pin_net[(here, "SI")], pin_net[(there, "SI")]))
-        load, _ = onward(pin_net[(here, "QN")])
-        moves.append((load, pin_net[(here, "QN")], pin_net[(there, "QN")]))
+    if position == len(chain) - 2:
+        last_out = pin_net[(last, "QN")]
+        load, _ = onward(last_out)
+        moves.append(((last, "SI"), pin_net[(last, "SI")], pin_net[(flop, "SI")]))
+        moves.append(((flop, "SI"), pin_net[(flop, "SI")], last_out))
+        moves.append((load, last_out, pin_net[(flop, "QN")]))
+    else:
+        for here, there in ((flop, last), (last, flop)):
+            moves.append(((here, "SI"), pin_net[(here, "SI")], pin_net[(there, "SI")]))
+            load, _ = onward(pin_net[(here, "QN")])
+            moves.append((load, pin_net[(here, "QN")], pin_net[(there, "QN")]))
     for connection, old, new in moves:
         nets[old]["connections"].remove(connection)
         nets[new]["connections"].append(connection)
