@@ -782,7 +782,10 @@ and in LVS.
 Known limits
 ------------
 
-When every partial warp brings a fresh PC, the merge rate falls to 0.924 for
-uniform and 0.937 for divergent branches (run r11), since the aging of old
-pools holds the intake. With PCs that repeat, as at real reconvergence points,
-both rates are 1.000.
+When every partial warp brings a fresh PC, the merge rate is 0.996 for
+uniform and 0.997 for divergent branches at the reset ``AGE.LIMIT`` of 32, and
+0.998 or more at 63 (run r31). A commit after which every other selectable
+pool lies in the committed pool's subgroup of eight leaves the issue port idle
+for a cycle, and the pools that wait longer then turn urgent and hold the
+intake. With PCs that repeat, as at real reconvergence points, both rates are
+1.000.

@@ -250,6 +250,18 @@ pool that is live from cycle n can be the candidate from cycle n + 4 at the
 earliest, and the candidate need not be the least key at the moment it is
 committed. A pool is never committed twice.
 
+The selector takes the pools in groups of 16 consecutive indices, each made of
+two subgroups of 8 (groups of 8 and subgroups of 4 when ``SETS`` is 16), and in
+two halves of up to four groups. In each cycle it holds, for every group, the
+group's least key and the least key of the subgroup that this key is not in,
+both as they were two cycles before, and for each half, the half's least key
+as it was three cycles before. After a commit in cycle c, the candidate of
+cycle c + 1 is the lesser of the two halves' keys held in c, ties to the lower
+half. A half that holds the committed pool offers instead the least of the keys
+held for its groups, and a group that holds the committed pool offers the key
+held for its other subgroup. The candidate of c + 1 is therefore empty only
+when every other selectable pool lies in the committed pool's subgroup.
+
 A warp committed in cycle c is presented on the issue port in cycle c + 3 with
 ``iss_valid`` high for exactly one cycle. ``iss_pc`` is the pool's PC,
 ``iss_mask`` its lanes and ``iss_slots`` the home warp slot of each of its
@@ -280,9 +292,7 @@ On an idle unit with credits available, an outcome accepted in cycle 0 gives
 ``iss_valid`` for its first partial warp in cycle 11 when the part allocates a
 pool, and in cycle 6 when it is issued directly, since a direct issue does not
 pass through the selector. The second part of a divergent outcome follows one
-to four cycles later. A commit empties every stage of the selector that held
-the committed pool, so a second pool that shared such a stage entry with the
-first one refills the stages from that entry on. Under load the bounds are:
+to four cycles later. Under load the bounds are:
 
 * A partial warp's pool is selectable (visible to the selector) within 7 cycles
   of the acceptance of its outcome, except while a direct issue waits for a
@@ -292,8 +302,9 @@ first one refills the stages from that entry on. Under load the bounds are:
 * Back-to-back placements into one set, one per cycle, each see the one before.
 
 The unit places one partial warp per cycle (a uniform outcome every cycle, or a
-divergent one every two cycles) and issues one warp per cycle when enough pools
-are live and credits return within four cycles.
+divergent one every two cycles) and issues one warp per cycle when credits
+return within four cycles and, after each commit, another selectable pool lies
+outside the committed pool's subgroup (see Selection and issue).
 
 Aging
 -----

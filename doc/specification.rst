@@ -44,17 +44,17 @@ specification. The pool count is 4 x ``SETS``. It was planned at 96 and is
 
 The merge rate of one partial warp a cycle holds while partial warps join
 pools, as they do when the branches of a loop or of nearby code send many warps
-to a few hundred PCs (``+test=throughput``). When every partial warp brings a
-fresh PC, each one allocates a pool, lowest PC first leaves the high-PC pools
-to age, and urgency then holds ``br_ready`` low for a few cycles at a time.
-The testbench measures 0.92 (uniform) and 0.94 (divergent) placements a cycle
-for that stream at ``AGE.LIMIT`` 63, and the testbench of release 1.1 measures
-0.82 and 0.84 at the reset value of 32 (``+test=throughput``, run r13). This is
-a limit of the issue order with aging and is not met by the design. At 32,
-urgency holds ``br_ready`` low in all 358 stalled cycles of the uniform stream
-and in 446 of the 1,209 of the divergent one, where the split of each outcome
-over two cycles fills the intake buffer. At 63 the counts are 152 of 152 and
-196 of 741.
+to a few hundred PCs, and in a stream of uniform outcomes to 32 PCs whose
+partial warps each take the PC's next four lanes (``+test=throughput``). When every
+partial warp brings a fresh PC, each one allocates a pool, and lowest PC first
+leaves the high-PC pools to age. The rate then stays at one a cycle while
+every commit finds another selectable pool outside its own subgroup (see
+Selector). A commit that does not leaves the issue port idle for a cycle, the
+live pools grow by one, and the oldest of them in time turn urgent and hold
+``br_ready`` low. Over 10,000 cycles after the first pools could have turned
+urgent, the testbench measures 0.996 (uniform) and 0.997 (divergent)
+placements a cycle at ``AGE.LIMIT`` 32 and 0.998 or more at 63, and holds each
+of these streams to at least 0.99 (``+test=throughput``, run r31).
 
 Pools and memories
 ------------------
@@ -241,11 +241,22 @@ of every pool each cycle and keeps the least key, with ties going to the lower
 pool index. It has seven levels for 65 to 128 pools and four register stages
 of two, two, two and one levels, so its candidate lags the PC array by four
 cycles. In the cycle c that a pool commits, every stage, the leaves included,
-drops any candidate with that index, and the pool's live bit clears at the end
-of c. No pool is issued twice. After a commit the branch that held the pool
-refills from below over the next cycles, while the other branches still offer
-their candidates. The four ways of a set lie ``SETS`` indices apart, in
-different branches, so the pools of one set do not wait on one branch.
+drops any entry with that index, and the pool's live bit clears at the end of
+c. No pool is issued twice. Each level-4 stage also keeps a second entry, the
+least key of the level-3 node that its first entry did not come from. A
+level-6 entry that holds the committed pool is replaced, for the candidate
+register, by what it loads at the end of c, the least of the four level-4
+entries below it, where a level-4 entry that holds the committed pool offers
+its second entry. The candidate of c + 1 is therefore the least of those four
+and the other level-6 entry, the committed pool left out. Every replacement is
+compared in parallel with the plain choice and selected after it, because the
+drop is known early in the cycle, so each stage keeps two compare levels. The
+candidate of c + 1 is empty only when every other selectable pool lies below
+the committed pool's level-3 node (8 leaves). Up to 64 pools (``SETS`` of 16)
+take every second leaf, so that the pools of way 0 lie below two level-4
+entries, as they do with more sets. The four ways of a set lie ``SETS``
+indices apart, in different branches, so the pools of one set do not wait on
+one branch.
 
 Commit
 ~~~~~~
