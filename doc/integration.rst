@@ -690,82 +690,17 @@ these places (centre of the group's cells, in um from the die's origin):
      - 129.5
      - 86.0
 
-Fixed compact part
+Gate defeature bit
 ------------------
 
-Release 1.5 holds the compact part with the metal fix of the gate defeature
-bit (specification, section "Metal fix: gate defeature bit"). The slot,
-outline, pins, abstract (``views/compact/wfu.lef``, unchanged), bump map,
-constraints and port budgets are the compact part's, and every cell and
-filler stands where it stood in release 1.4. The Liberty and SDC views of
-the fixed part are committed in ``views/compact_fix/``. A chip that already
-holds the compact part's layout needs new masks for the metal and via layers
-below alone.
-
-.. list-table:: Masks that the fix changes (mask report of run r27, shapes of the top cell)
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Layers
-     - Changed
-     - Unchanged
-   * - front end and outline (well and its pin, fin, P_SUB pin, Gate, GCut,
-       Active, Nselect, Pselect, LIG, LISD, V0, SDT, SLVT, LVT, BOUNDARY,
-       DIEAREA)
-     - none
-     - all 17, and every cell instance in place
-   * - metal and via
-     - M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (13 masks)
-     - V7, M8, M9 and every pin and label layer
-
-M1 and V1 change only where the router lands a rerouted net on a cell pin.
-The register map gains ``CTRL.PORT_GATE_OFF`` (bit 3, read/write, reset 0)
-and reads ``PARAMS.REVISION`` = 3, so software can tell the fixed part from
-release 1.4, which reads 1. A write of bit 3 on release 1.4 is ignored, as
-for every reserved bit.
-
-The ``clk`` tree is the compact part's with the bit's flop on one more leaf
-(``clknet_leaf_27_clk``, 7 flops before the fix). Its insertion figures at SS,
-TT and FF are those of the compact part above to 0.1 ps (clock check of run
-r27: mean 226.5, 166.9 and 133.8 ps), so the chip's tree needs no change.
-
-For the chip's power budget, the sign-off's power analysis of run r27 gives
-these figures (the typical runs with ``make fix-power``). The bit is 0 after reset, so a chip that never writes it draws
-what release 1.4 draws.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Fixed compact part, power (mW)
-     - Block
-     - Register files
-     - Standard cells
-   * - virus run, sign-off window, bit at 0
-     - 58.999
-     - 51.081
-     - 7.919
-   * - typical run (``random``, seed 1, the bit written to 0 after reset)
-     - 55.637
-     - 51.023
-     - 4.614
-   * - typical run (``random``, seed 1, the bit written to 1 after reset)
-     - 55.912
-     - 51.023
-     - 4.888
-
-The two typical runs carry the same port traffic, so the bit costs 0.274 mW
-of standard-cell power in the typical run, the clock power of the port's 260
-data flops that the gate saves. The plain typical run of release 1.4 (4.829
-mW of standard cells) is not comparable, because the write of the bit
-shifts the random run's schedule.
-
-Spares left for the next fix: the fix takes the flop, AO22, AO21, buffer,
-four NOR2, one NAND2 and two inverters of group 06 and one NAND2 of group 02.
-Group 06 keeps two NOR2, five NAND2 and one inverter, group 02 keeps every
-cell but ``nand0``, and the other 28 groups stay whole, at the places listed
-above: 558 spare gates and flops in all (1.15% of the placed cells), with no
-site farther than 20.2 um from a group that still has free cells.
+The compact part holds ``CTRL.PORT_GATE_OFF`` (bit 3, read/write, reset 0) in
+its RTL and reads ``PARAMS.REVISION`` = 3 (specification, section Gate
+defeature bit), so software can tell it from the compact part of release
+1.4, which reads 1 and ignores a write of bit 3. With the bit at 0, as after
+reset, the part draws the power given above. With it at 1 the port's 260 data
+flops are clocked in every cycle, which on release 1.5's layout cost 0.274 mW
+of standard-cell power in the typical run (run r27). Every spare group of the
+compact part is free.
 
 Estimates
 ---------

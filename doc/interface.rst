@@ -349,7 +349,7 @@ Reserved bits read 0 and ignore writes.
      - read/write
      - 0x7
      - bit 0 ``INTAKE_EN``, bit 1 ``ISSUE_EN``, bit 2 ``COUNT_EN``, bit 3
-       ``PORT_GATE_OFF`` (fixed compact part only, reserved elsewhere)
+       ``PORT_GATE_OFF`` (compact part only, reserved elsewhere)
    * - 0x004
      - ``AGE``
      - read/write
@@ -382,8 +382,8 @@ Reserved bits read 0 and ignore writes.
      - read only
      - as built
      - bits 7:0 pools, bits 15:8 ``SETS``, bits 19:16 ``CREDITS``, bits 27:24
-       ``REVISION`` (3 on the fixed compact part of release 1.5, 1 from
-       release 1.1, reserved and 0 in release 1.0)
+       ``REVISION`` (3 on the compact part, 1 on the low-power part and
+       the grade, reserved and 0 in release 1.0)
    * - 0x040
      - ``OUTCOMES``
      - read only
@@ -473,7 +473,7 @@ tick.
 cycle instead of only before a cycle with ``port_valid`` set. It changes power
 only: every port reads the same, cycle for cycle, for either value. It is
 cleared by a core reset and kept through a fabric reset alone. On every part
-but the fixed compact part of release 1.5 the bit is reserved and reads 0.
+but the compact part the bit is reserved and reads 0.
 
 Memory test
 -----------

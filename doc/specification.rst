@@ -1219,17 +1219,17 @@ asynchronous reset), and either leaves it off the chains or breaks the
 nearest chain between two flops and routes the scan input and output through
 it, with its scan enable on the ``scan_en`` net.
 
-Metal fix: gate defeature bit
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Gate defeature bit
+~~~~~~~~~~~~~~~~~~
 
-The fixed compact part is the compact part of release 1.4 with one control bit
-added in metal, so that the late clock gate of the issue port can be turned
-off in the field. Its function, ports, pins, outline, rates, selector lag and
-latencies are those of release 1.4, and every base layer (diffusion, poly,
-implants, cell boundary) is unchanged. The fix is built from spare cells
-alone and is called release 1.5.
+The compact part has one control bit more than the low-power part, so that
+the late clock gate of the issue port can be turned off in the field. With
+the bit at 0 its function, ports, rates, selector lag and latencies are the
+low-power part's. The bit was first added to the compact part of release 1.4
+as a metal fix built from spare cells (release 1.5); from release 1.6 it is in
+the part's RTL and laid out with it.
 
-.. list-table:: Register changes of the fixed part
+.. list-table:: Register changes of the compact part
    :header-rows: 1
    :widths: 22 18 60
 
@@ -1239,12 +1239,13 @@ alone and is called release 1.5.
    * - ``CTRL`` bit 3 ``PORT_GATE_OFF``, read/write
      - 0
      - 0: the issue port's data flops load only before a cycle with
-       ``port_valid`` set, as in release 1.4. 1: they load in every cycle, as
-       in the low-power part.
+       ``port_valid`` set. 1: they load in every cycle, as in the low-power
+       part.
    * - ``PARAMS.REVISION`` (bits 27:24), read only
      - 3
-     - 1 on the compact part of release 1.4, the low-power part and release
-       1.1. A value of 3 or more tells software that ``PORT_GATE_OFF`` exists.
+     - 1 on the low-power part, the grade, release 1.1 and the compact part of
+       release 1.4. A value of 3 or more tells software that ``PORT_GATE_OFF``
+       exists.
 
 ``PORT_GATE_OFF`` changes power, never function. The port's outputs are the
 same, cycle for cycle, for either value and for any sequence of writes,
@@ -1255,7 +1256,7 @@ bits, at the end of the cycle in which the register block takes the request.
 From the next cycle the bit is ORed into the enable of ``u_port_clock_gate``,
 so the first port load that it adds is at the second ``clk`` edge after the
 take. A core reset clears the bit in its first synchronized cycle and holds it
-at 0 until the reset is released, so the gate behaves as in release 1.4 from
+at 0 until the reset is released, so the gate closes between port loads from
 the first cycle after reset. A fabric reset alone leaves the bit unchanged. A
 write in flight when ``hresetn`` falls takes effect or not, as for every other
 register. The first write after either reset ends takes effect like any
@@ -1265,10 +1266,7 @@ phase may lie in the first ``hclk`` cycle. Revision 2 is not used, because the
 fix sets bit 25 alone and leaves the read path of bit 24, which the counters
 share, as it was.
 
-The bit's flop is a spare flop on the nearest leaf of the ``clk`` tree, reset
-through spare gates from the synchronized core reset, loaded from the
-register block's ``CTRL`` write decode and write data, and read back through
-the existing read-data path. A spare NAND gate near ``u_port_clock_gate``
-forms the enable, fed through a spare buffer of the bit's group. The flop joins the nearest scan chain, with its scan enable on
-``scan_en``. The spare groups used, the connections, the nets rerouted and
-the timing of the new paths are given in the gate defeature plan.
+The bit's flop is in the register block, reset from the synchronized core
+reset and read back through the read-data path, and it is ORed into the
+enable of ``u_port_clock_gate``. It is a scan flop on one of the ``clk``
+chains.
