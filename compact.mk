@@ -139,8 +139,8 @@ runs/r31_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_pictur
 HANDOFF_ROOT := build/handoff
 HANDOFF_GRADES := 900mhz 1ghz compact
 HANDOFF_RELEASE := 1.6
-LP_HOTSPOTS := runs/r31_lp_ir_hot_spots.rst
-COMPACT_HOTSPOTS := runs/r31_compact_ir_hot_spots.rst
+LP_HOTSPOTS := runs/r32_lp_ir_hot_spots.rst
+COMPACT_HOTSPOTS := runs/r32_compact_ir_hot_spots.rst
 
 .PHONY: handoff
 handoff:

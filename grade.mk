@@ -69,7 +69,7 @@ $(GRADE_COMMITTED_VIEWS): views/grade-$(GRADE)/%: $(GRADE_BUILD)/views/% FORCE
 	cmp -s $< $@ || cp $< $@
 
 # IR hot spot record of the grade
-GRADE_HOTSPOTS := runs/r31_1ghz_ir_hot_spots.rst
+GRADE_HOTSPOTS := runs/r32_1ghz_ir_hot_spots.rst
 
 # floorplan picture of the grade's routed design, drawn like the README's
 .PHONY: grade-picture

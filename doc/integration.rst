@@ -364,7 +364,7 @@ its LEF is ``views/wfu.lef``. The Liberty views are timed at 1.000 ns from the
 grade's constraints without the port drivers, in one session a corner, as for
 release 1.0. The grade's ``clk`` tree is its own, so a chip that takes the
 grade balances to the grade's figures below (clock check on the final
-database of run r15, measured as in the table above):
+database of run r32, measured as in the table above):
 
 .. list-table::
    :header-rows: 1
@@ -375,25 +375,28 @@ database of run r15, measured as in the table above):
      - TT
      - FF
    * - minimum
-     - 195.2
-     - 145.6
-     - 115.5
+     - 205.4
+     - 150.2
+     - 118.6
+
    * - mean
-     - 209.6
-     - 153.4
-     - 122.2
+     - 214.4
+     - 157.6
+     - 125.9
+
    * - maximum
-     - 232.9
-     - 170.8
-     - 136.4
+     - 240.8
+     - 178.0
+     - 143.9
+
    * - 350 ps less the mean
-     - 140.4
-     - 196.6
-     - 227.8
+     - 135.6
+     - 192.4
+     - 224.1
 
 Where a neighbour sits at the 350 ps cap, the chip's tree must reach the
-grade's ``clk`` pin 140.4 ps later than the neighbour's clock pin at SS, and
-196.6 ps and 227.8 ps later at TT and FF for a neighbour that reaches 350 ps
+grade's ``clk`` pin 135.6 ps later than the neighbour's clock pin at SS, and
+192.4 ps and 224.1 ps later at TT and FF for a neighbour that reaches 350 ps
 at those corners.
 
 Low-power part
@@ -414,7 +417,7 @@ and setup slack of at least +10 ps at SS.
 The Liberty views in ``views/lowpower/`` are timed from the part's final
 database in one session a corner, as for release 1.0. The part's ``clk`` tree
 is its own, so a chip that takes the part balances to its figures below
-(clock check on the final database of run r18):
+(clock check on the final database of run r32):
 
 .. list-table::
    :header-rows: 1
@@ -425,28 +428,31 @@ is its own, so a chip that takes the part balances to its figures below
      - TT
      - FF
    * - minimum
-     - 206.2
-     - 149.9
-     - 118.7
+     - 212.4
+     - 156.7
+     - 125.0
+
    * - mean
-     - 219.2
-     - 160.2
-     - 127.5
+     - 224.7
+     - 165.0
+     - 131.5
+
    * - maximum
-     - 244.5
-     - 180.3
-     - 144.8
+     - 248.9
+     - 184.1
+     - 147.8
+
    * - 350 ps less the mean
-     - 130.8
-     - 189.8
-     - 222.5
+     - 125.3
+     - 185.0
+     - 218.5
 
 Where a neighbour sits at the 350 ps cap, the chip's tree must reach the
-part's ``clk`` pin 130.8 ps later than the neighbour's clock pin at SS, and
-189.8 ps and 222.5 ps later at TT and FF for a neighbour that reaches 350 ps
+part's ``clk`` pin 125.3 ps later than the neighbour's clock pin at SS, and
+185.0 ps and 218.5 ps later at TT and FF for a neighbour that reaches 350 ps
 at those corners.
 
-For the chip's power budget, the sign-off's power analysis of run r18 gives
+For the chip's power budget, the sign-off's power analysis of run r32 gives
 the part's figures below, with the register files at the kit's placeholder
 power plus the requirements' figures, as for release 1.1. The standard cells'
 share is the budget that the part itself sets.
@@ -460,13 +466,13 @@ share is the budget that the part itself sets.
      - Register files
      - Standard cells
    * - virus run, sign-off window
-     - 59.054
-     - 51.080
-     - 7.974
+     - 59.283
+     - 51.062
+     - 8.221
    * - typical run (``random``, seed 1, whole run)
-     - 56.122
-     - 51.041
-     - 5.081
+     - 57.096
+     - 51.043
+     - 6.053
    * - release 1.1, virus run
      - 61.512
      - 51.082
@@ -516,7 +522,7 @@ release 1.1, and lies in ``signoff/wfu_compact_bumps.toml``. The power grid is
 that of release 1.1 on the smaller core.
 
 The part's ``clk`` tree is its own. A chip that takes the part balances to
-its figures below (clock check on the final database of run r25):
+its figures below (clock check on the final database of run r32):
 
 .. list-table::
    :header-rows: 1
@@ -527,27 +533,30 @@ its figures below (clock check on the final database of run r25):
      - TT
      - FF
    * - minimum
-     - 216.0
-     - 159.7
-     - 128.0
+     - 215.8
+     - 158.8
+     - 124.3
+
    * - mean
-     - 226.5
-     - 166.9
-     - 133.8
+     - 225.4
+     - 165.8
+     - 132.3
+
    * - maximum
-     - 254.7
-     - 187.4
-     - 149.9
+     - 248.4
+     - 183.5
+     - 147.0
+
    * - 350 ps less the mean
-     - 123.5
-     - 183.1
-     - 216.2
+     - 124.6
+     - 184.2
+     - 217.7
 
 Where a neighbour sits at the 350 ps cap, the chip's tree must reach the
-part's ``clk`` pin 123.5 ps later than the neighbour's clock pin at SS, and
-183.1 ps and 216.2 ps later at TT and FF.
+part's ``clk`` pin 124.6 ps later than the neighbour's clock pin at SS, and
+184.2 ps and 217.7 ps later at TT and FF.
 
-For the chip's power budget, the sign-off's power analysis of run r25 gives
+For the chip's power budget, the sign-off's power analysis of run r32 gives
 the part's figures below, with the register files at the kit's placeholder
 power plus the requirements' figures, as for the low-power part.
 
@@ -560,21 +569,21 @@ power plus the requirements' figures, as for the low-power part.
      - Register files
      - Standard cells
    * - virus run, sign-off window
-     - 58.998
-     - 51.081
-     - 7.917
+     - 59.297
+     - 51.064
+     - 8.233
    * - typical run (``random``, seed 1, whole run)
-     - 55.870
-     - 51.041
-     - 4.829
+     - 56.941
+     - 51.044
+     - 5.898
    * - low-power part, virus run
-     - 59.054
-     - 51.080
-     - 7.974
+     - 59.283
+     - 51.062
+     - 8.221
    * - low-power part, typical run
-     - 56.122
-     - 51.041
-     - 5.081
+     - 57.096
+     - 51.043
+     - 6.053
 
 The compact part's Liberty views (``views/compact/``) are timed from its
 final database in one session a corner, and its abstract
@@ -590,7 +599,7 @@ flop joins no scan chain. A fix that uses it connects its clock pin to the
 nearest leaf net of the ``clk`` tree (``clkbuf_leaf_*``), builds a reset from
 a spare NOR gate, and either leaves it off the chains or routes the nearest
 chain through it with its scan enable on ``scan_en``. The groups stand at
-these places (centre of the group's cells, in um from the die's origin):
+these places in run r32 (centre of the group's cells, in um from the die's origin):
 
 .. list-table::
    :header-rows: 1
@@ -600,95 +609,95 @@ these places (centre of the group's cells, in um from the die's origin):
      - x
      - y
    * - 00
-     - 13.8
-     - 11.7
-   * - 01
-     - 34.1
+     - 13.7
      - 11.5
+   * - 01
+     - 34.4
+     - 11.6
    * - 02
-     - 60.3
+     - 60.2
      - 11.6
    * - 03
-     - 83.3
-     - 11.7
-   * - 04
-     - 109.4
+     - 83.4
      - 11.5
+   * - 04
+     - 109.3
+     - 11.6
    * - 05
      - 129.9
-     - 11.7
+     - 11.5
    * - 06
      - 13.7
      - 30.2
    * - 07
      - 34.3
-     - 30.2
+     - 30.1
    * - 08
-     - 60.8
-     - 30.1
+     - 60.1
+     - 30.2
    * - 09
-     - 83.4
-     - 30.5
+     - 83.5
+     - 30.2
    * - 10
-     - 109.5
-     - 30.4
-   * - 11
-     - 129.9
+     - 109.2
      - 30.1
+   * - 11
+     - 129.8
+     - 30.2
    * - 12
-     - 13.6
-     - 48.9
+     - 13.7
+     - 48.7
    * - 13
-     - 37.1
-     - 49.1
+     - 37.0
+     - 48.8
    * - 14
-     - 60.3
-     - 48.7
+     - 60.1
+     - 48.8
    * - 15
-     - 83.2
-     - 48.7
+     - 83.4
+     - 48.8
    * - 16
      - 106.7
-     - 49.0
+     - 48.9
    * - 17
-     - 129.8
+     - 129.9
      - 48.9
    * - 18
-     - 13.6
+     - 13.7
      - 67.2
    * - 19
      - 36.9
-     - 67.1
+     - 67.2
    * - 20
      - 60.5
-     - 67.2
+     - 67.1
    * - 21
-     - 83.0
-     - 67.2
+     - 83.1
+     - 67.1
    * - 22
      - 106.6
      - 67.1
    * - 23
      - 129.9
-     - 67.0
+     - 67.3
    * - 24
-     - 13.7
-     - 85.9
+     - 13.8
+     - 85.8
    * - 25
-     - 36.7
-     - 86.0
+     - 37.1
+     - 85.8
    * - 26
      - 60.5
-     - 85.9
+     - 85.8
    * - 27
-     - 83.0
-     - 85.9
+     - 83.1
+     - 85.7
    * - 28
-     - 106.4
-     - 85.9
+     - 106.6
+     - 85.7
    * - 29
-     - 129.5
-     - 86.0
+     - 129.9
+     - 85.7
 
 Gate defeature bit
 ------------------

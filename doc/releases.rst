@@ -6,7 +6,47 @@ empty ``build/``, signed off and collected by ``make handoff``. Release 1.0
 is the block at 900 MHz. Release 1.1 adds the counter ``URGENT_HOLD`` to it
 as an ECO, release 1.2 adds the 1.0 GHz grade, release 1.3 makes the
 low-power part the 900 MHz part, and release 1.4 adds the compact part.
-Release 1.5 replaces the compact part by its metal fix.
+Release 1.5 replaces the compact part by its metal fix. Release 1.6 mends
+the selector's issue rate and ``STATUS.BUSY`` in all three parts and lays
+each of them out again. Releases 1.0 to 1.5 are built at commit 0d084f7.
+
+Release 1.6
+-----------
+
+Release 1.6 holds the low-power part, the 1.0 GHz grade and the compact part,
+each built from release 1.1's sources with release 1.1's patches, the mends
+(``mends/``) and its own patches, and laid out again. The compact part takes
+the gate bit of release 1.5 (``CTRL.PORT_GATE_OFF``, ``PARAMS.REVISION`` = 3)
+in its RTL, from the fix's RTL, model and bench patches, in place of the metal
+fix. The mends (run r31):
+
+- After a commit, a level-6 entry of the selector that holds the committed
+  pool gives way to what it loads at the same edge, and a level-4 entry that
+  holds it to a second entry that each level-4 stage keeps, so the next cycle
+  has a candidate unless every other selectable pool lies below the committed
+  pool's level-3 node (specification, section Selector; interface, section
+  Selection and issue). The unit issues one warp a cycle with the pools of
+  ways 0 and 1, and with a fresh PC for every partial warp the merge rate is
+  0.996 and 0.997 at ``AGE.LIMIT`` 32, against 0.811 and 0.833 before.
+- ``STATUS.BUSY`` counts the intake, the placement stages, a waiting direct
+  issue and the commit-to-port stages, not the selector's candidate.
+- The placement tells a synchronizer's first stage by its instance and keeps
+  every scan chain from ending on one; the floorplan check fails a chain that
+  does and prints each chain's last flop.
+
+The mends cost about 900 synthesized cells in each part. The compact part's
+targets, set from the low-power part's figures before the mends, are missed
+for ``cell_area_um2`` and the virus run's standard-cell power, both parts
+miss ``macro_power_mw`` by 18 and 16 uW, and the low-power part's typical-run
+power no longer reaches 15% below release 1.1's, whose random run carried
+other traffic. Each miss is a row of ``signoff/pending`` and is given in the
+README with its figure.
+
+Run r32 rebuilt the release from a fresh clone with an empty ``build/``
+(``runs/r32_release_1_6.rst``). The three layouts equal run r31's byte for
+byte. The grade gave SIGNOFF PASS in ``make signoff`` and in its release run;
+the two 900 MHz parts gave SIGNOFF OPEN, and SIGNOFF FAIL at a release run,
+on the listed goals alone.
 
 Release 1.5
 -----------
@@ -16,7 +56,7 @@ grade as released in 1.4, and the fixed compact part in the compact part's
 slot. The fixed compact part is the compact part of release 1.4 with
 ``CTRL.PORT_GATE_OFF`` and ``PARAMS.REVISION`` = 3, made from 12 spare cells
 and metal alone on the compact part's final database (specification, section
-Metal fix: gate defeature bit; the gate defeature plan,
+Gate defeature bit; the gate defeature plan,
 ``eco/port_gate_off/plan.rst``). The plan and the specification section were
 reviewed before the first layout run (rows F1 to F4 of the design review).
 
@@ -870,7 +910,8 @@ the low-power part that only the clock-enable test catches survives
 are byte-equal to run r19's (SHA-256). Known limits:
 the merge rate falls to 0.924 and 0.937 at ``AGE.LIMIT`` 63, and to 0.821
 and 0.844 at the reset value of 32, when every partial warp brings a fresh
-PC (see the opening of the specification); DRC is judged on 36
+PC, because the selector left a cycle without a candidate after a commit
+(mended in release 1.6); DRC is judged on 36
 of 176 windows, as the sign-off does for ASAP7; the register files are black
 boxes in the GDS, DRC and LVS; the Liberty views model the functional mode
 only; the flow's own extraction reads about 6 ps more setup delay than the
@@ -880,6 +921,25 @@ Known weaknesses
 ----------------
 
 Weaknesses of the project's own checks and reports, known and not mended:
+
+- The selector's candidate after a commit is still empty when every other
+  selectable pool lies below the committed pool's level-3 node (eight
+  leaves), which keeps the fresh-PC merge rates at 0.996 to 0.999. The
+  bench's bar for them is 0.990.
+- The bench's bursts of ways 0 and 1 take one order of random PCs and PCs
+  rising with the pool index; other orders are not tested.
+- The typical-run power is measured on the closed-loop random run, whose
+  traffic follows the design's timing, so parts that are not cycle for
+  cycle alike are compared on different traffic.
+- The chain-end rule knows synchronizers by the register names ``meta`` and
+  ``stage[0]`` in ``flow/setup.tcl``. The old trace also kept the bridge's
+  ``hrdata`` flops, which take qualified data from ``clk``, off the chain
+  ends; they are not synchronizer stages and are no longer kept off.
+- The fresh-PC feeds of the throughput run no longer require an urgency
+  hold, since the mended selector may leave none; ``URGENT_HOLD`` is held to
+  exact and non-zero counts in the urgent and reset runs.
+- At ``SETS`` of 16 the bench's urgent, ahb and reset runs fail on the
+  unmended and the mended RTL alike; the bench is run at 32 sets only.
 
 - The spare-cell check measures the 25 um reach as a Manhattan distance that
   ignores the register files and blockages, so a site behind a register file

@@ -382,3 +382,47 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - `r31 <r31_selector_mend.rst>`_ (first mend)
+     - 0f3101e
+     - three parts routed with the root's replacement alone; the grade's
+       sign-off bench took 51 cycles for warps 9 to 56 of a burst
+     - +18.2 (flow, low-power part)
+     - 0
+     - -
+     - -
+     - -
+     - 44,558 synthesized
+     - 7,177.2
+   * - `r31 <r31_selector_mend.rst>`_ (runner-up on the level-4 output)
+     - 0f3101e and working tree
+     - global route; the grade at -73.3 and the compact part at -28.8 ps,
+       not routed in detail
+     - -73.3 (grade)
+     - -2,146
+     - +24.1
+     - 214 tracks over
+     - -
+     - 47,564 synthesized
+     - -
+   * - `r31 <r31_selector_mend.rst>`_ (kept mend)
+     - f670d61 to a4a0763
+     - three parts routed, signed off with ``--record``: grade PASS, the
+       two 900 MHz parts failing goals only
+     - +28.5 (low-power part)
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 45,441 synthesized
+     - 7,471.4
+   * - `r32 <r32_release_1_6.rst>`_
+     - a4a0763, fast-forwarded to 8660bc0
+     - release 1.6: make signoff from a fresh clone, grade PASS, low-power
+       and compact parts OPEN on listed goals
+     - +28.5, +33.9, +20.8
+     - 0
+     - +9.4, +8.8, +10.4
+     - -
+     - 0
+     - 52,075, 52,880, 51,206 placed
+     - 7,471.4, 7,509.7, 7,416.1
