@@ -46,7 +46,8 @@ Run r32 rebuilt the release from a fresh clone with an empty ``build/``
 (``runs/r32_release_1_6.rst``). The three layouts equal run r31's byte for
 byte. The grade gave SIGNOFF PASS in ``make signoff`` and in its release run;
 the two 900 MHz parts gave SIGNOFF OPEN, and SIGNOFF FAIL at a release run,
-on the listed goals alone.
+on the listed goals alone, so ``make handoff`` refuses them and release 1.6 is
+handed off for the grade alone.
 
 Release 1.5
 -----------

@@ -61,6 +61,16 @@ for the mutants, and two mutants that change only the clock enables survive
 node 37 and ``u_selector.g_node[13].g_stage.below`` stuck at 1. The grade's
 record, coverage and mutants passed.
 
+``signoff lock`` passed on b6a29d6. ``make handoff`` stopped at the
+low-power part: the manifest step refuses a sign-off that is open for a reason
+that is not the tool's (``goals:macro_power_mw``). The grade's folder alone,
+made with the hand-off rule of the grade's level, passed with 50 files:
+
+.. code-block:: text
+
+   release 1.6, commit b6a29d6e4e3a (clean), sign-off run wfu_1ghz 1.6d PASS of 2026-12-24T02:11:20Z
+   PASS handoff: 50 files in build/handoff/1ghz, listed in build/handoff/1ghz/MANIFEST.tsv
+
 CI (``.ci/run`` from a fresh clone of 8660bc0 with an empty ``HOME``) passed
 11 of 11 steps. A first attempt passed an empty ``PLATFORM_DIR`` into the
 environment, so synthesis looked for the kit at ``/lib`` and the place step
