@@ -1,4 +1,4 @@
-# testbench checks of the fixed compact part
+# testbench checks of the gate bit, on the compact part's copy
 ifneq ($(BUILD),$(FIX_BUILD))
 .PHONY: fix-bench fix-traffic fix-mutants
 
