@@ -80,13 +80,14 @@ lp-typical: lp-gds
 	  || tail -20 build/signoff-typical-$(LP_CONFIG).log
 	python3 checks/signoff_result.py build/signoff-typical-$(LP_CONFIG)/report.json PARTIAL
 
+# The faulted copy runs first, so that it is judged even when a target is missed.
 lp-power: lp-typical
-	python3 checks/power_targets.py --reference-figures $(LP_REFERENCE) --part build/signoff/$(LP_CONFIG) \
-	  --part-typical build/signoff-typical-$(LP_CONFIG) --saving $(LP_SAVING_PCT) --leakage-saving $(LP_LEAKAGE_SAVING_PCT)
 	grep -v '^cells_typical_mw' $(LP_REFERENCE) > $(LP_BUILD)/reference_fault.toml
 	! python3 checks/power_targets.py --reference-figures $(LP_BUILD)/reference_fault.toml --part build/signoff/$(LP_CONFIG) \
 	  --part-typical build/signoff-typical-$(LP_CONFIG) --saving $(LP_SAVING_PCT) > $(LP_BUILD)/reference_fault.log 2>&1
 	grep 'FAIL .* has no cells_typical_mw' $(LP_BUILD)/reference_fault.log
+	python3 checks/power_targets.py --reference-figures $(LP_REFERENCE) --part build/signoff/$(LP_CONFIG) \
+	  --part-typical build/signoff-typical-$(LP_CONFIG) --saving $(LP_SAVING_PCT) --leakage-saving $(LP_LEAKAGE_SAVING_PCT)
 
 # floorplan picture of the part's routed design, drawn like the README's
 .PHONY: lp-picture

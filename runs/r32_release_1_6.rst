@@ -40,6 +40,12 @@ and lp-enable. ``make signoff`` ended with exit 2 on these, all listed:
    tests bench-faults failed           the grade's random seeds 1 and 3 pass one URGENT_HOLD fault each
    tests lp-enable-faults failed       four fault patches did not apply to the mended selector
 
+``make lp-power`` stopped at the missed targets before its faulted copy of
+the recorded figures ran, so that copy was not judged in this run. The
+faulted copy now runs first; run in the same clone afterwards, it was refused
+(``power targets: FAIL build/wfu_lp/reference_fault.toml has no
+cells_typical_mw``) before the targets failed again as above.
+
 The four fault patches were rewritten on the mended selector in commit
 8660bc0. After the clone was fast-forwarded to it, ``make lp-enable-faults``
 passed: every fault is caught by both builds, except the listed miss
