@@ -510,9 +510,11 @@ At 900 and 400 MHz a read from idle takes 3 or 4 wait states and a write 4 or
 5, depending on the phase of the clocks. A transfer is from idle when at least
 two ``hclk`` cycles without a transfer to the unit lie between the end of the
 previous one and its address phase. A transfer that follows sooner waits for
-the previous handshake to finish, which adds up to three more.
-Every transfer completes within 16 ``hclk`` cycles of its data phase. Accesses
-are performed one at a time, in the order they were issued. ``ahb_hrdata`` is
+the previous handshake to finish, and one whose address phase lies in the
+first three ``hclk`` cycles after ``hresetn`` rises waits for the fourth.
+Either adds up to three more. Every transfer completes within 16 ``hclk``
+cycles of its data phase. Accesses are performed one at a time, in the order
+they were issued. ``ahb_hrdata`` is
 defined only in the last cycle of an OKAY read.
 
 A transfer gets the two-cycle ERROR response (``ahb_hresp`` high with
