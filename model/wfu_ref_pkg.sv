@@ -20,8 +20,8 @@ package wfu_ref_pkg;
   localparam int SELECTOR_LAG = 4;
 
   // placements per cycle that a stream with a fresh pc for every partial warp must reach
-  localparam real FRESH_UNIFORM_RATE_MIN = 0.990;
-  localparam real FRESH_DIVERGENT_RATE_MIN = 0.990;
+  localparam real FRESH_UNIFORM_RATE_MIN = 0.999;
+  localparam real FRESH_DIVERGENT_RATE_MIN = 0.999;
 
   // aging
   localparam int AGE_TICK = 16;

@@ -3128,6 +3128,149 @@ module wfu_tb;
       check_counters("burst");
     endtask
 
+    // Pools of way 0 made live with ISSUE_EN 0 and then released together, with every credit
+    // returned one to four cycles after its warp. The warps must reach the port least pc first
+    // and one a cycle. first and last are the port cycles of the first and the last warp.
+    task automatic release_pools(string where, int chosen[$], pc_t pcs[$], output longint first, output longint last);
+      int tags[$];
+      pc_t order[$];
+      string cycles;
+      slot_t slot;
+      mask_t active;
+      int placed;
+      place_t kind;
+      first = -1;
+      last = -1;
+
+      // pools
+      reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
+      receiver(RX_LATE, 0, 3);
+      model.clear();
+      collect = 1'b1;
+      seen.delete();
+      foreach (chosen[i]) begin
+        if (!pick_slot(32'hFFFF, 16, slot, active)) begin
+          fail($sformatf("%s: no warp slot with free lanes", where));
+        end
+        kind = model.place(pcs[i], active, slot, -1, placed);
+        if (kind != PLACE_ALLOC || placed != pool_index(0, chosen[i], sets)) begin
+          fail($sformatf("%s: model placed pc %08h as %s in pool %0d, expected way 0 of set %0d",
+                         where, pcs[i], kind.name(), placed, chosen[i]));
+        end
+        tags.push_back(offer_uniform(slot, active, pcs[i]));
+      end
+      foreach (tags[i]) begin
+        wait_accepted(tags[i]);
+      end
+      while (buffer_parts.size() > 0) begin
+        tick();
+      end
+      tick(10);
+      if (seen.size() != 0) begin
+        fail($sformatf("%s: %0d warps issued with ISSUE_EN 0", where, seen.size()));
+      end
+
+      // release
+      reg_write(REG_CTRL, 32'h7);
+      drain(where);
+      order = pcs;
+      order.sort();
+      cycles = "";
+      foreach (seen[i]) begin
+        cycles = {cycles, $sformatf(" %0d", seen[i].cycle)};
+      end
+      if (seen.size() != order.size()) begin
+        fail($sformatf("%s: %0d warps for %0d pools, in cycles%s", where, seen.size(), order.size(), cycles));
+      end else begin
+        first = seen[0].cycle;
+        last = seen[$].cycle;
+        if (last - first != order.size() - 1) begin
+          fail($sformatf("%s: %0d warps in cycles%s, expected one a cycle", where, seen.size(), cycles));
+        end
+        foreach (seen[i]) begin
+          if (seen[i].pc != order[i]) begin
+            fail($sformatf("%s: warp %0d in cycle %0d has pc %08h, expected %08h (least pc first)",
+                           where, i, seen[i].cycle, seen[i].pc, order[i]));
+          end
+        end
+      end
+      collect = 1'b0;
+      seen.delete();
+      receiver(RX_PROMPT);
+      tick(20);
+    endtask
+
+    // releases where the next pool shares the committed one's subgroup or level-2 entry, then random bursts
+    task automatic test_pool_release();
+      int subgroup;
+      int chosen[$];
+      pc_t pcs[$];
+      int free[$];
+      int count;
+      int pick;
+      int warps;
+      int idle;
+      longint first;
+      longint last;
+
+      reg_write(REG_AGE, 32'd63);
+
+      // Up to 64 pools each take two of the selector's 128 leaves, so a subgroup of eight leaves
+      // holds four pools.
+      subgroup = (pools > 64) ? 8 : 4;
+
+      // way 0 of every set of the first subgroup
+      for (int set = 0; set < subgroup; set++) begin
+        chosen.push_back(set);
+        pcs.push_back(fresh_pc(set));
+      end
+      release_pools("subgroup release", chosen, pcs, first, last);
+      $display("subgroup release: the pools of sets 0 to %0d reached the port in cycles %0d to %0d",
+               subgroup - 1, first, last);
+      $display("FIGURE subgroup_release_cycles %0d", last - first + 1);
+
+      // sets 0 and 1 share a level-2 entry and the third set is in the next subgroup, pcs rising
+      chosen = '{0, 1, subgroup};
+      pcs.delete();
+      foreach (chosen[i]) begin
+        pcs.push_back(fresh_pc(chosen[i]));
+      end
+      if (!(pcs[0] < pcs[1] && pcs[1] < pcs[2])) begin
+        fail($sformatf("level-2 release: pcs %08h %08h %08h not rising", pcs[0], pcs[1], pcs[2]));
+      end
+      release_pools("level-2 release", chosen, pcs, first, last);
+      $display("level-2 release: the pools of sets 0, 1 and %0d (pcs %08h %08h %08h) reached the port in cycles %0d to %0d",
+               subgroup, pcs[0], pcs[1], pcs[2], first, last);
+      $display("FIGURE level2_release_cycles %0d", last - first + 1);
+
+      // bursts in distinct random sets with random pcs
+      warps = 0;
+      idle = 0;
+      for (int round = 0; round < 20; round++) begin
+        count = 2 + rng.below(11);
+        free.delete();
+        for (int set = 0; set < sets; set++) begin
+          free.push_back(set);
+        end
+        chosen.delete();
+        pcs.delete();
+        for (int i = 0; i < count; i++) begin
+          pick = rng.below(free.size());
+          chosen.push_back(free[pick]);
+          free.delete(pick);
+          pcs.push_back(pc_in_set(chosen[i], rng.below(1 << 20), sets));
+        end
+        release_pools($sformatf("random release %0d", round), chosen, pcs, first, last);
+        warps += count;
+        if (first >= 0) begin
+          idle += last - first + 1 - count;
+        end
+      end
+      $display("random release: 20 bursts of 2 to 12 pools, %0d warps, %0d cycles without a warp", warps, idle);
+      $display("FIGURE random_release_idle_cycles %0d", idle);
+      check_counters("pool release");
+    endtask
+
     // uniform outcomes every cycle to one pc in each set, chosen at random, with each pc's partial
     // warps taking its next four lanes in turn, so that many of them join
     task automatic test_join_stream();
@@ -3493,6 +3636,7 @@ module wfu_tb;
           test_burst();
           tests.burst_rising = 1'b1;
           test_burst();
+          test_pool_release();
         end
         "credit": test_credit();
         "urgent": test_urgent();

@@ -379,7 +379,7 @@
        build_hot_pcs(1);
        receiver(RX_LATE, 0, 3);
        traffic(1500, 80, 60, 50);
-@@ -3778,7 +3851,7 @@
+@@ -3774,7 +3847,7 @@
        end
  
        // one pool in each way of every set, with pcs in random order or rising with the pool index
@@ -388,7 +388,7 @@
        collect = 1'b1;
        seen.delete();
        for (int way = 0; way < burst_ways; way++) begin
-@@ -3804,7 +3877,7 @@
+@@ -3800,7 +3873,7 @@
  
        // release
        receiver(RX_LATE, 0, 3);
@@ -397,7 +397,25 @@
        drain("burst");
        if (seen.size() != count) begin
          fail($sformatf("burst: %0d warps for %0d pools", seen.size(), count));
-@@ -4030,7 +4103,7 @@
+@@ -3835,7 +3908,7 @@
+       last = -1;
+ 
+       // pools
+-      reg_write(REG_CTRL, CTRL_INTAKE_EN | CTRL_COUNT_EN);
++      reg_write(REG_CTRL, ctrl_word(CTRL_INTAKE_EN | CTRL_COUNT_EN));
+       receiver(RX_LATE, 0, 3);
+       model.clear();
+       collect = 1'b1;
+@@ -3863,7 +3936,7 @@
+       end
+ 
+       // release
+-      reg_write(REG_CTRL, 32'h7);
++      reg_write(REG_CTRL, ctrl_word(32'h7));
+       drain(where);
+       order = pcs;
+       order.sort();
+@@ -4169,7 +4242,7 @@
        bit at_port[longint];
        collect = 1'b1;
        seen.delete();
@@ -406,7 +424,7 @@
        read_start = cycle;
        reg_read(REG_STATUS, value);
        read_end = cycle;
-@@ -4056,7 +4129,7 @@
+@@ -4195,7 +4268,7 @@
        mask_t active;
  
        // one pool waits for ISSUE_EN
@@ -415,7 +433,7 @@
        tags.push_back(offer_uniform(new_slot(), 32'h0000_00FF, fresh_pc(3)));
        wait_accepted(tags[0]);
        tick(100);
-@@ -4065,7 +4138,7 @@
+@@ -4204,7 +4277,7 @@
          fail($sformatf("status: STATUS reads %08h with one pool waiting for ISSUE_EN, expected %08h",
                         value[0], status_value(1'b1, 1'b0, 1'b0)));
        end
@@ -424,7 +442,7 @@
        drain("status");
        tick(20);
        reg_expect(REG_STATUS, status_value(1'b0, 1'b0, 1'b0), "status: idle after ISSUE_EN was set");
-@@ -4087,7 +4160,7 @@
+@@ -4226,7 +4299,7 @@
        reg_expect(REG_STATUS, status_value(1'b0, 1'b0, 1'b0), "status: idle after the credits returned");
  
        // every pool live with ISSUE_EN 0, then released with STATUS read while warps are committed
@@ -433,7 +451,7 @@
        tags.delete();
        for (int way = 0; way < WAYS; way++) begin
          for (int set = 0; set < sets; set++) begin
-@@ -4162,6 +4235,188 @@
+@@ -4301,6 +4374,188 @@
        $display("FIGURE virus_window_end_ns %0.1f", window_end_ns);
      endtask
  
@@ -622,7 +640,7 @@
      task automatic read_params();
        logic [31:0] value;
        reg_read(REG_PARAMS, value);
-@@ -4199,6 +4454,10 @@
+@@ -4339,6 +4594,10 @@
          "ahb": begin
            test_ahb();
            test_status();
@@ -633,7 +651,7 @@
          end
          "reset": test_reset();
          "bist": test_bist();
-@@ -4211,6 +4470,12 @@
+@@ -4351,6 +4610,12 @@
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        drain("end of test");
@@ -646,7 +664,7 @@
        finish_bench();
      endtask
  
-@@ -4233,6 +4498,11 @@
+@@ -4373,6 +4638,11 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
