@@ -327,7 +327,7 @@ CI_MUTANTS ?= 1
 # The hand mutants and the faults of the RTL tests take about 10 min more and are left to
 # make signoff. The compact part's port traffic with its bit at 0 and at 1 and its issue unit's
 # proof take about a minute and run here. The flow steps place release 1.0's frozen RTL.
-CI_STEPS = sources $(if $(filter 1,$(CI_MUTANTS)),mutants) counter-wrap lp-enable fix-traffic fix-issue-proof place check \
+CI_STEPS = sources $(if $(filter 1,$(CI_MUTANTS)),mutants) counter-wrap lp-enable selector-random fix-traffic fix-issue-proof place check \
   floorplan-chain-end-fault equiv early
 ci:
 	@passed=0; failed=0; \
@@ -440,7 +440,7 @@ SIGNOFF_CONFIG ?= $(DESIGN)
 SIGNOFF_LOG := $(BUILD)/logs/signoff.log
 
 # tests outside the sign-off's bench, run after the checks of each build
-TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants bench-faults lp-enable lp-enable-faults
+TEST_CHECKS = counter-wrap counter-wrap-faults eco-mutants bench-faults lp-enable lp-enable-faults selector-random
 
 # The sign-off runs go side by side, at most SIGNOFF_PARALLEL at a time with SIGNOFF_THREADS
 # each, and the own checks follow one configuration at a time. Six at once held 46.6 GB
@@ -513,6 +513,9 @@ include compact.mk
 
 # tests outside the sign-off's bench: hand mutants, counter wrap, the part's clock enables
 include tests/mutants.mk
+
+# the selector alone under random pool traffic
+include tests/selector.mk
 include tests/lp_enable.mk
 
 # hand-off folder and committed views
