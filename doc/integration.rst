@@ -726,10 +726,9 @@ and in LVS.
 Known limits
 ------------
 
-When every partial warp brings a fresh PC, the merge rate is 0.996 for
-uniform and 0.997 for divergent branches at the reset ``AGE.LIMIT`` of 32, and
-0.998 or more at 63 (run r31). A commit after which every other selectable
-pool lies in the committed pool's subgroup of eight leaves the issue port idle
-for a cycle, and the pools that wait longer then turn urgent and hold the
-intake. With PCs that repeat, as at real reconvergence points, both rates are
-1.000.
+When every partial warp brings a fresh PC, the merge rate is 1.000 for
+uniform and divergent branches at ``AGE.LIMIT`` 32 and 63 in all three parts
+(run r33). After a commit the selector offers the next selectable pool in the
+next cycle. A pool that the selector gives up for a pool of lesser key and
+cannot keep in an empty stage below it or in the spare is not selectable
+again for up to four cycles (interface, section Selection and issue).

@@ -250,17 +250,23 @@ pool that is live from cycle n can be the candidate from cycle n + 4 at the
 earliest, and the candidate need not be the least key at the moment it is
 committed. A pool is never committed twice.
 
-The selector takes the pools in groups of 16 consecutive indices, each made of
-two subgroups of 8 (groups of 8 and subgroups of 4 when ``SETS`` is 16), and in
-two halves of up to four groups. In each cycle it holds, for every group, the
-group's least key and the least key of the subgroup that this key is not in,
-both as they were two cycles before, and for each half, the half's least key
-as it was three cycles before. After a commit in cycle c, the candidate of
-cycle c + 1 is the lesser of the two halves' keys held in c, ties to the lower
-half. A half that holds the committed pool offers instead the least of the keys
-held for its groups, and a group that holds the committed pool offers the key
-held for its other subgroup. The candidate of c + 1 is therefore empty only
-when every other selectable pool lies in the committed pool's subgroup.
+Below the candidate register the selector keeps one entry for each block of 4,
+16 and 64 consecutive pool positions (every second position holds a pool when
+``SETS`` is 16). Each entry holds the live pool of least key in its block that
+no entry above it holds, so the pools held on the way from a pool to the
+candidate register are distinct and in key order. A spare entry beside the
+candidate register keeps a pool that the candidate register gives up. When the
+candidate is committed in cycle c, the candidate of cycle c + 1 is the least of
+the two 64-position entries and the spare, and each entry on the way to the
+pool taken loads the least of the entries below it at the same edge.
+
+A pool is selectable from cycle n + 4 when it is live from cycle n. After a
+commit in cycle c, the candidate of cycle c + 1 is empty only when no other
+pool is selectable. An entry gives up its pool when a pool of lesser key comes
+up below it (a pool turned live or urgent). The pool given up goes to the entry
+below it on its own way if that entry is left empty, and one given up by a
+64-position entry goes to the spare if the spare is free. Otherwise it is not
+selectable again for up to four cycles, while it comes up from its position.
 
 A warp committed in cycle c is presented on the issue port in cycle c + 3 with
 ``iss_valid`` high for exactly one cycle. ``iss_pc`` is the pool's PC,
@@ -302,9 +308,8 @@ to four cycles later. Under load the bounds are:
 * Back-to-back placements into one set, one per cycle, each see the one before.
 
 The unit places one partial warp per cycle (a uniform outcome every cycle, or a
-divergent one every two cycles) and issues one warp per cycle when credits
-return within four cycles and, after each commit, another selectable pool lies
-outside the committed pool's subgroup (see Selection and issue).
+divergent one every two cycles) and issues one warp per cycle while selectable
+pools wait and credits return within four cycles.
 
 Aging
 -----
@@ -322,8 +327,10 @@ cycle before the pool is live) does not count, so a tick in it leaves the age
 at 0, while a tick in the next cycle counts. While ``br_ready`` is held low for
 urgency, the placements in flight finish and no further outcome is taken. An
 urgent pool is committed in the first cycle in which a commit is allowed, it is
-the selector's candidate and no direct issue waits. Its urgency reaches the
-candidate in cycle T + 5 at the earliest. A direct issue that the draining
+the selector's candidate and no direct issue waits. The selector reads the
+urgency of the pools it holds again in every cycle, so a pool that is the
+candidate at T shows its urgency in the candidate from cycle T + 2, and an
+urgent pool of least key is the candidate by cycle T + 5. A direct issue that the draining
 merge path still places, or an urgent pool of lesser key, is committed ahead of
 it, so several other warps can be committed between T and its commit. Aging
 cannot be disabled. A live pool is therefore committed within 16 x ``limit`` +

@@ -8,7 +8,48 @@ as an ECO, release 1.2 adds the 1.0 GHz grade, release 1.3 makes the
 low-power part the 900 MHz part, and release 1.4 adds the compact part.
 Release 1.5 replaces the compact part by its metal fix. Release 1.6 mends
 the selector's issue rate and ``STATUS.BUSY`` in all three parts and lays
-each of them out again. Releases 1.0 to 1.5 are built at commit 0d084f7.
+each of them out again, and release 1.7 rebuilds the selector as a pipelined
+heap and lays the three parts out once more. Releases 1.0 to 1.5 are built at
+commit 0d084f7.
+
+Release 1.7
+-----------
+
+Release 1.7 holds the same three parts as release 1.6, built the same way,
+with the selector of ``mends/selector.patch`` rebuilt as a pipelined heap
+(specification, section Selector; interface, section Selection and issue).
+Each stage register holds the pool of least key below it that no stage above
+it holds, so after a commit the next candidate is already held one level down
+and the unit issues one warp a cycle from any set of selectable pools. Under
+release 1.6 a commit left the candidate empty for two cycles when the next
+pool shared the committed pool's subgroup of eight or its level-2 entry
+(run r33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench figure (``+test=order``, ``+test=throughput``)
+     - Release 1.6
+     - Release 1.7
+   * - 8 pools of one subgroup released at once, cycles from first to last warp
+     - 16
+     - 8
+   * - pools in sets 0, 1 and 8, cycles
+     - 5
+     - 3
+   * - 20 bursts of 2 to 12 pools in random sets of way 0, idle cycles
+     - 19
+     - 0
+   * - fresh-PC merge rates at ``AGE.LIMIT`` 32 (uniform, divergent)
+     - 0.996, 0.997
+     - 1.000, 1.000
+
+A pool that a stage gives up for a lesser key and that neither an empty stage
+below it nor the spare takes is not selectable for up to four cycles. The
+selector test alone (``make selector-random``) counts the cycles that this
+leaves without a candidate after a commit.
+
+
 
 Release 1.6
 -----------
@@ -923,12 +964,14 @@ Known weaknesses
 
 Weaknesses of the project's own checks and reports, known and not mended:
 
-- The selector's candidate after a commit is still empty when every other
-  selectable pool lies below the committed pool's level-3 node (eight
-  leaves), which keeps the fresh-PC merge rates at 0.996 to 0.999. The
-  bench's bar for them is 0.990.
+- A pool that the selector gives up for a lesser key and cannot keep below
+  or in the spare is not selectable for up to four cycles, and a commit in
+  that time can leave the candidate empty. The selector test alone counts
+  such cycles under random traffic but holds them to no bar; the bench sees
+  none.
 - The bench's bursts of ways 0 and 1 take one order of random PCs and PCs
-  rising with the pool index; other orders are not tested.
+  rising with the pool index, and its released way-0 pools 20 random draws
+  of sets and PCs; other orders are not tested.
 - The typical-run power is measured on the closed-loop random run, whose
   traffic follows the design's timing, so parts that are not cycle for
   cycle alike are compared on different traffic.

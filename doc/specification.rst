@@ -47,14 +47,13 @@ pools, as they do when the branches of a loop or of nearby code send many warps
 to a few hundred PCs, and in a stream of uniform outcomes to 32 PCs whose
 partial warps each take the PC's next four lanes (``+test=throughput``). When every
 partial warp brings a fresh PC, each one allocates a pool, and lowest PC first
-leaves the high-PC pools to age. The rate then stays at one a cycle while
-every commit finds another selectable pool outside its own subgroup (see
-Selector). A commit that does not leaves the issue port idle for a cycle, the
-live pools grow by one, and the oldest of them in time turn urgent and hold
-``br_ready`` low. Over 10,000 cycles after the first pools could have turned
-urgent, the testbench measures 0.996 (uniform) and 0.997 (divergent)
-placements a cycle at ``AGE.LIMIT`` 32 and 0.998 or more at 63, and holds each
-of these streams to at least 0.99 (``+test=throughput``, run r31).
+leaves the high-PC pools to age. The rate stays at one a cycle because every
+commit is followed by the next selectable pool in the next cycle (see
+Selector), so the live pools do not grow until they turn urgent. Over 10,000
+cycles after the first pools could have turned urgent, the testbench measures
+1.000 placements a cycle, with no stalled cycle, for uniform and divergent
+outcomes at ``AGE.LIMIT`` 32 and 63 in all three parts, and holds each of
+these streams to at least 0.999 (``+test=throughput``, run r33).
 
 Pools and memories
 ------------------
@@ -86,7 +85,8 @@ state is held in four structures.
      - read by the selector every cycle, one set gathered at the end of S
    * - selector
      - flops
-     - four register stages of the comparison tree
+     - four register stages of the comparison tree, held as a heap, and the
+       candidate register's spare
      - read by commit
 
 The PCs are held in flops because the comparison tree reads all of them every
@@ -236,24 +236,37 @@ The issue path commits one warp a cycle.
 Selector
 ~~~~~~~~
 
-A binary comparison tree reads the key ``{not urgent, PC}`` and the live bit
-of every pool each cycle and keeps the least key, with ties going to the lower
-pool index. It has seven levels for 65 to 128 pools and four register stages
-of two, two, two and one levels, so its candidate lags the PC array by four
-cycles. In the cycle c that a pool commits, every stage, the leaves included,
-drops any entry with that index, and the pool's live bit clears at the end of
-c. No pool is issued twice. Each level-4 stage also keeps a second entry, the
-least key of the level-3 node that its first entry did not come from. A
-level-6 entry that holds the committed pool is replaced, for the candidate
-register, by what it loads at the end of c, the least of the four level-4
-entries below it, where a level-4 entry that holds the committed pool offers
-its second entry. The candidate of c + 1 is therefore the least of those four
-and the other level-6 entry, the committed pool left out. Every replacement is
-compared in parallel with the plain choice and selected after it, because the
-drop is known early in the cycle, so each stage keeps two compare levels. The
-candidate of c + 1 is empty only when every other selectable pool lies below
-the committed pool's level-3 node (8 leaves). Up to 64 pools (``SETS`` of 16)
-take every second leaf, so that the pools of way 0 lie below two level-4
+A binary tree over the key ``{not urgent, PC}`` and the live bit of every pool
+keeps the least key, with ties going to the lower pool index. It has seven
+levels for 65 to 128 pools and registers after levels 2, 4 and 6 and at the
+root, the candidate register, so its candidate lags the PC array by four
+cycles. The registers form a pipelined heap. A stage holds the live pool of
+least key below it that no stage above it holds, so the pools held between a
+leaf and the root are distinct and in key order, and no pool is issued twice.
+A stage keeps its pool until its parent takes it or a lesser key comes up from
+below. It then loads the least of the pools held by the stages below it, and
+the stage that held that pool is taken in turn at the same edge. A commit in
+cycle c takes the candidate, so the candidate of c + 1 is the lesser of the
+two level-6 pools, already held in c, and it is empty only when no other pool
+is selectable.
+
+A level-2 stage compares its four leaves in every pair (six comparators), and
+the same comparisons give both its least leaf and its least leaf without its
+own pool, which it loads when it is taken. It stores only the position of its
+pool, 2 bits, and reads the key from the pool. Leaves whose pool a stage above
+holds are left out. Level-4 and level-6 stages keep the key and compare their
+own pool, with its urgency read from the pool again, with both of their level-3
+or level-5 inputs beside the pick between those inputs, so every stage keeps
+two compare levels. The candidate register has a spare entry. When it takes a
+level-6 pool without a commit, the spare keeps the lesser of the candidate
+and the spare, and the other pool is given up.
+
+A pool given up for a lesser key (a pool turned live or urgent) goes to the
+stage below it on its own path if that stage is left empty. A level-6 stage's
+pool otherwise fills an empty spare. Any other pool given up is held nowhere
+and comes up again from its leaf within four cycles, and only then can a
+commit leave the candidate empty while it waits. Up to 64 pools (``SETS`` of
+16) take every second leaf, so that the pools of way 0 lie below two level-4
 entries, as they do with more sets. The four ways of a set lie ``SETS``
 indices apart, in different branches, so the pools of one set do not wait on
 one branch.
@@ -266,9 +279,10 @@ the credit count and ``CTRL.ISSUE_EN``). With ``ISSUE_EN`` set and a credit
 available, a waiting direct issue commits first, and otherwise the candidate
 commits. An urgent pool wins in the tree through its key. While an urgent pool
 waits, ``br_ready`` is held low, so the merge path drains within a few cycles.
-A pool that turns urgent at the end of cycle T reaches the candidate register
-with its urgent key in T + 5 at the earliest, and commits in the first cycle in
-which it stands there with no direct issue waiting. Direct issues placed by the
+A pool that turns urgent at the end of cycle T shows its urgent key in the
+candidate register from T + 2 if it stands there already, stands there by
+T + 5 if its key is then the least, and commits in the first cycle in which it stands there with no
+direct issue waiting. Direct issues placed by the
 draining merge path, and other urgent pools that win in the tree, commit ahead
 of it. A candidate passed over by direct issues therefore waits at most until
 it turns urgent and the merge path has drained.
@@ -733,10 +747,11 @@ Flops
      - 38 a pool
      - 3,648
      - 4,864
-   * - selector registers (valid, 31-bit key, 7-bit index)
-     - 39 a node
-     - 1,287 (33 nodes)
-     - 1,677 (43 nodes)
+   * - selector registers: level 2 (valid, leaf), levels 4 and 6 (valid, 31-bit
+       key, position), candidate and spare (valid, 31-bit key, 7-bit index)
+     - 3, 36 or 38, and 39
+     - 442 (34 entries)
+     - 538 (44 entries)
    * - merge path (skid buffer, S, L, history, W, direct issue)
      -
      - about 1,000
@@ -751,11 +766,11 @@ Flops
      - about 500
    * - total
      -
-     - about 6,900
-     - about 8,500
+     - about 6,100
+     - about 7,400
 
 The PC flops alone number 2,880 at 96 pools. The scan chains 0 to 14 hold
-about 460 flops each at 96 pools and 560 at 128.
+about 400 flops each at 96 pools and 480 at 128.
 
 Cells, macros and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~
