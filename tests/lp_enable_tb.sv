@@ -5,7 +5,7 @@
 // part's RTL and on a flattened copy of it whose instance names keep the RTL's path (the
 // sign-off's mutant and coverage runs build the extra bench that way). With LP_ENABLE_RTL
 // defined it also reaches into the RTL hierarchy: the pools' live flags and a marker deposited
-// into a closed stage node's key register. Those parts build on the RTL only.
+// into a closed stage node's position register. Those parts build on the RTL only.
 
 // open clock gates, by enable or test enable, as the bound probes see them
 package lp_gate_pkg;
@@ -121,6 +121,9 @@ module lp_enable_tb;
   // 80 ticks pass the turn to urgent at the reset limit of 32 ticks and the age's saturation at 63
   localparam int WINDOW_TICKS = 80;
 
+  // ticks from an allocation to the pool's turn to urgent at the reset age limit
+  localparam int URGENT_TICKS = 32;
+
   // pools left live in the second window, spread over both halves of the tree
   localparam int SPARSE_LIVE [5] = '{3, 44, 77, 90, 121};
   localparam int SPARSE_POOLS = 5;
@@ -139,6 +142,18 @@ module lp_enable_tb;
 
   localparam int EVENT_LEAD = 2;
   localparam int EVENT_SETTLE = 12;
+
+  // Loads that one commit or allocation adds. A commit opens the candidate register and one
+  // stage per level along the path it takes, in the next cycle that path's level-2 stage for
+  // its change above and the committed pool's level-2 and level-4 stages, and every register
+  // above them a cycle later in turn: 5 + 4 + 3 + 2 loads on the path taken and 1 + 2 + 2 on
+  // the committed pool's own, the last DEPTH cycles after the commit. An allocated pool opens
+  // its level-2 stage when it arrives, when the parent takes it and for the change above, and
+  // every register above four times, the last DEPTH + 2 cycles after the allocation.
+  localparam int COMMIT_LOADS = 19;
+  localparam int ALLOCATION_LOADS = 15;
+  localparam int COMMIT_SETTLE = DEPTH;
+  localparam int ALLOCATION_SETTLE = DEPTH + 2;
 
   localparam int IDLE = 0;
   localparam int COMMIT = 1;
@@ -308,9 +323,24 @@ module lp_enable_tb;
   logic [1:63]      stage_log [$];
   logic [1:0]       entry_log [$];
 
+  // the gates of the cycle before a window, for the loads in its first cycle, and every pool
+  // load since time zero, for the pools' ages
+  logic [POOLS-1:0] pool_before;
+  logic [1:63]      stage_before;
+  logic [POOLS-1:0] pool_last = '0;
+  logic [1:63]      stage_last = '0;
+  logic [POOLS-1:0] pool_history [$];
+  int               history_start;
+
   always @(posedge clk) begin
+    if (pool_history.size() == 0) history_start = cycle;
+    pool_history.push_back(pool_gate);
     if (watching) begin
-      if (pool_log.size() == 0) window_start = cycle;
+      if (pool_log.size() == 0) begin
+        window_start = cycle;
+        pool_before = pool_last;
+        stage_before = stage_last;
+      end
       pool_log.push_back(pool_gate);
       stage_log.push_back(stage_gate);
       entry_log.push_back(entry_gate);
@@ -322,6 +352,8 @@ module lp_enable_tb;
       if (br_valid && window_kind != ALLOCATION) report("outcome offered in an idle window");
       if (br_valid && br_ready) window_accepted++;
     end
+    pool_last = pool_gate;
+    stage_last = stage_gate;
   end
 
   int tick_cycle = -1;
@@ -338,34 +370,154 @@ module lp_enable_tb;
     return int'(level >= STAGE_LEVELS[0]) + int'(level >= STAGE_LEVELS[1]) + int'(level >= STAGE_LEVELS[2]);
   endfunction
 
+  // the register that takes a stage's pool, the candidate register for level 6
+  function automatic int parent_of(int n);
+    return n < 4 ? 1 : n / 4;
+  endfunction
+
+  // A pool of a level-2 stage, or a stage register below any other, loaded. A level-4 stage
+  // reads its pools' keys through the level-2 stages, so a pool load below it counts as well.
+  function automatic bit below_loaded(int n, logic [POOLS-1:0] pools, logic [1:63] stages);
+    if (n == 1) return stages[2] || stages[3];
+    if (stages_to(n) == 1) return covers(n, pools);
+    if (stages_to(n) == 2 && covers(n, pools)) return 1'b1;
+    return stages[4 * n] || stages[4 * n + 1] || stages[4 * n + 2] || stages[4 * n + 3];
+  endfunction
+
+  // A tick's pool loads open a level-2 stage one cycle after the tick, and a register n stages
+  // up from the pools both n - 1 and n cycles after it, since a level-4 stage also loads with
+  // its level-2 stages.
+  function automatic bit tick_opens(int n, int offset);
+    return offset == stages_to(n) || stages_to(n) > 1 && offset == stages_to(n) - 1;
+  endfunction
+
+  function automatic int tick_loads(int n);
+    int count = 0;
+    for (int k = 1; k <= DEPTH; k++) count += int'(tick_opens(n, k));
+    return count;
+  endfunction
+
+  // stage nodes over some pools, counted by register stages up to them
+  function automatic int nodes_over(int stages, logic [POOLS-1:0] pools);
+    int count = 0;
+    for (int n = 2; n < 64; n++) count += int'(is_stage(n) && stages_to(n) == stages && covers(n, pools));
+    return count;
+  endfunction
+
   function automatic string kind_name(int kind);
     return kind == COMMIT ? "commit" : kind == ALLOCATION ? "allocation" : "idle";
   endfunction
 
-  // In every tick period only live pools may load, and only in the tick cycle, and a stage
-  // register with a live pool below it at most once in the DEPTH cycles after it. In a window
-  // with one commit or allocation the pool it names may load once more, and a stage register
-  // above that pool in the cycles from that load to the load's arrival at its own stage.
+  // Pools that turn urgent at each tick, from each pool's loads. A live pool loads at every
+  // tick, so a load outside a tick, or at a tick while the pool is not live, is an allocation
+  // when the pool loads again by the next tick and a commit otherwise.
+  logic [POOLS-1:0] turning [int];
+
+  function automatic bit loads_by_next_tick(int p, int i);
+    for (int j = i + 1; j < pool_history.size(); j++) begin
+      if (pool_history[j][p] || phase(history_start + j) == 0) return pool_history[j][p];
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic find_turns();
+    int age [POOLS];
+    bit alive [POOLS];
+    int at;
+    turning.delete();
+    for (int p = 0; p < POOLS; p++) begin
+      age[p] = 0;
+      alive[p] = 1'b0;
+    end
+    for (int i = 0; i < pool_history.size(); i++) begin
+      at = history_start + i;
+      for (int p = 0; p < POOLS; p++) begin
+        if (pool_history[i][p]) begin
+          if (alive[p] && phase(at) == 0) begin
+            age[p]++;
+            if (age[p] == URGENT_TICKS) begin
+              if (!turning.exists(at)) turning[at] = '0;
+              turning[at][p] = 1'b1;
+            end
+          end else begin
+            age[p] = 0;
+          end
+          alive[p] = loads_by_next_tick(p, i);
+        end
+      end
+    end
+  endtask
+
+  // Every load of a stage or the candidate register needs one of its enable terms, judged
+  // from the gates of its own cycle and of the cycle before:
+  //   below    a stage register below it, or a pool below a level-2 or level-4 stage, loaded
+  //            in the cycle before
+  //   urgency  the cycle after a tick at which a pool below it turns urgent (not level 2,
+  //            which holds no key)
+  //   commit   the candidate register in the commit cycle
+  //   take     its parent loads in the same cycle and takes its pool: along one path in the
+  //            commit cycle, once on the path of an allocated pool, and once a tick on the path
+  //            of a pool that turns urgent and may pass the pool held above it
+  //   kept     its parent gives up its own pool for a lesser key in the same cycle
+  //   lost     the candidate register, in a cycle in which a level-6 stage gives its pool up
+  //   above    a level-2 stage in the cycle after its pool was taken or it kept one
+  // The committed pool's own load opens its level-2 stage in the cycle of that stage's change
+  // above. An allocated pool has a higher PC than every live pool and is not urgent, so it
+  // climbs only into empty stages and gives nothing up.
+  // Pools load only at ticks while live, and the pool of a commit or an allocation once more.
+  //
+  // Bounds on the totals: a tick opens each level-2 stage over a live pool once and every
+  // register above twice. A pool that turns urgent adds one load of a level-6 stage holding it
+  // and one of the candidate register, for its own urgency or the spare's or as the echo of
+  // the level-6 load. A level-4 stage holding it loads for the pools below it in that cycle
+  // anyway. In one tick that makes at most one load of each level-6 stage over such pools and
+  // two of the candidate register. In an idle window a register keeps its pool unless it takes
+  // another, so the pools of the level-6 stages, the candidate and the spare turn urgent once
+  // each at most. A take, kept pool or lost pool after a turn to urgent adds at most seven
+  // stage and three candidate loads (its own, the level-2 change above after it, their echoes,
+  // and the moved pool's turn to urgent).
   int judged_from;
   int ticks;
   int pool_loads;
   int stage_loads;
   int root_loads;
   int entry_loads;
-  int period_loads [1:63];
 
   task automatic judge(logic [POOLS-1:0] live, int judged_ticks, int kind = IDLE, int event_pool = -1);
     int first;
     int last;
     int offset;
     int event_at;
-    int event_loads;
-    int event_bound;
+    int settle;
     int outside_loads;
-    int ancestors;
+    int parent;
+    int turned;
+    int stage_urgency;
+    int root_urgency;
+    int moved;
+    int echoes;
+    int stage_bound;
+    int root_bound;
+    int event_bound;
+    bit cause;
+    bit may_take;
     logic [POOLS-1:0] others;
     logic [POOLS-1:0] single;
+    logic [POOLS-1:0] rising;
+    logic [POOLS-1:0] prior_pools;
+    logic [1:63]      prior_stages;
+    logic [1:63]      open;
+    logic [1:63]      took;
+    logic [1:63]      took_before;
+    logic [1:63]      kept;
+    logic [1:63]      kept_before;
+    logic [1:63]      child_taken;
+    logic [1:63]      gives;
+    logic [1:63]      allocation_held;
+    logic [1:63]      allocation_taken;
+    logic [1:63]      climb_taken;
 
+    find_turns();
     if (judged_ticks > 0) begin
       first = ((tick_cycle - window_start) % TICK_CYCLES + TICK_CYCLES) % TICK_CYCLES;
       last = first + judged_ticks * TICK_CYCLES;
@@ -384,21 +536,38 @@ module lp_enable_tb;
       if (pool_log[i][event_pool] && (event_at < 0 || kind == COMMIT)) event_at = i;
     end
 
-    event_loads = 0;
     outside_loads = 0;
     ticks = 0;
     pool_loads = 0;
     stage_loads = 0;
     root_loads = 0;
     entry_loads = 0;
-    for (int n = 1; n < 64; n++) period_loads[n] = 0;
+    turned = 0;
+    stage_urgency = 0;
+    root_urgency = 0;
+    moved = 0;
+    took = '0;
+    kept = '0;
+    allocation_held = '0;
+    allocation_taken = '0;
+    climb_taken = '0;
 
     for (int i = first; i < last; i++) begin
       when = window_start + i;
       offset = phase(when);
+      prior_pools = i == 0 ? pool_before : pool_log[i - 1];
+      prior_stages = i == 0 ? stage_before : stage_log[i - 1];
+      rising = turning.exists(when - offset) ? turning[when - offset] : '0;
+      took_before = took;
+      kept_before = kept;
+      took = '0;
+      kept = '0;
+      child_taken = '0;
+      gives = '0;
+      open = '0;
       if (offset == 0) begin
         ticks++;
-        for (int n = 1; n < 64; n++) period_loads[n] = 0;
+        climb_taken = '0;
       end
 
       pool_loads += $countones(pool_log[i]);
@@ -411,23 +580,77 @@ module lp_enable_tb;
         report($sformatf("pools %h load but are not live", others & ~live));
       end
 
+      // below, urgency, commit, take and above, from the root down
       for (int n = 1; n < 64; n++) begin
-        if (stage_log[i][n]) begin
-          if (n == 1) root_loads++;
-          else stage_loads++;
-          if (!is_stage(n)) begin
-            report($sformatf("node %0d has no stage register", n));
-          end else if (event_at >= 0 && i >= event_at && i - event_at <= stages_to(n) && covers(n, single)) begin
-            event_loads++;
-          end else if (covers(n, live) && offset != 0 && offset <= DEPTH && period_loads[n] == 0) begin
-            period_loads[n]++;
-          end else if (!covers(n, live)) begin
-            report($sformatf("%s loads with no live pool below it", name_of(n)));
-          end else if (offset == 0 || offset > DEPTH) begin
-            report($sformatf("%s loads %0d cycles after a tick", name_of(n), offset));
-          end else begin
-            report($sformatf("%s loads again %0d cycles after a tick", name_of(n), offset));
+        if (!stage_log[i][n]) continue;
+        if (n == 1) root_loads++;
+        else stage_loads++;
+        if (!is_stage(n)) begin
+          report($sformatf("node %0d has no stage register", n));
+          continue;
+        end
+        if (!covers(n, live)) begin
+          report($sformatf("%s loads with no live pool below it", name_of(n)));
+          continue;
+        end
+
+        parent = parent_of(n);
+        may_take = 1'b0;
+        if (n > 1 && stage_log[i][parent]) begin
+          if (kind == COMMIT && i == event_at) may_take = 1'b1;
+          if (kind == ALLOCATION && allocation_held[n] && !allocation_taken[n]) begin
+            may_take = 1'b1;
+            allocation_taken[n] = 1'b1;
           end
+          if (offset >= 2 && offset <= DEPTH && covers(n, rising) && !climb_taken[n]) begin
+            may_take = 1'b1;
+            climb_taken[n] = 1'b1;
+            gives[parent] = 1'b1;
+          end
+          if (may_take) took[parent] = 1'b1;
+        end
+
+        if (below_loaded(n, prior_pools, prior_stages)) begin
+          cause = 1'b1;
+        end else if ((n == 1 || stages_to(n) > 1) && offset == 1 && covers(n, rising)) begin
+          cause = 1'b1;
+        end else if (n == 1 && kind == COMMIT && i == event_at) begin
+          cause = 1'b1;
+        end else if (may_take && !child_taken[parent]) begin
+          child_taken[parent] = 1'b1;
+          if (!(kind == COMMIT && i == event_at || kind == ALLOCATION && covers(n, single))) moved++;
+          cause = 1'b1;
+        end else if (stages_to(n) == 1 && kept_before[n]) begin
+          cause = 1'b1;
+        end else if (stages_to(n) == 1 && took_before[parent] && prior_stages[n]) begin
+          took_before[parent] = 1'b0;
+          cause = 1'b1;
+        end else begin
+          cause = 1'b0;
+          open[n] = 1'b1;
+        end
+
+        // a stage on the allocated pool's path may hold it from its first load after it
+        if (kind == ALLOCATION && covers(n, single) && event_at >= 0 && i > event_at) allocation_held[n] = 1'b1;
+      end
+
+      // kept or lost, once for each stage that gave its pool up
+      for (int n = 1; n < 64; n++) begin
+        if (!open[n]) continue;
+        cause = 1'b0;
+        for (int giver = 2; giver < 4 && n == 1 && !cause; giver++) begin
+          cause = gives[giver];
+          gives[giver] = 1'b0;
+        end
+        if (n > 1 && gives[parent_of(n)]) begin
+          cause = 1'b1;
+          gives[parent_of(n)] = 1'b0;
+        end
+        if (cause) begin
+          moved++;
+          if (stages_to(n) == 1) kept[n] = 1'b1;
+        end else begin
+          report($sformatf("%s loads %0d cycles after a tick for none of its enable terms", name_of(n), offset));
         end
       end
 
@@ -438,36 +661,61 @@ module lp_enable_tb;
 
     if (judged_ticks > 0 && ticks != judged_ticks) report($sformatf("%0d ticks judged, %0d expected", ticks, judged_ticks));
 
+    // urgency allowance of the ticks whose loads reach into the window
+    for (int i = first - DEPTH; i < last; i++) begin
+      if (phase(window_start + i) != 0 || !turning.exists(window_start + i)) continue;
+      rising = turning[window_start + i];
+      turned += $countones(rising);
+      stage_urgency += nodes_over(3, rising);
+      root_urgency += $countones(rising) < 2 ? $countones(rising) : 2;
+    end
+
     if (kind == IDLE) begin
-      if (stage_loads > stage_nodes_over(live) * ticks) report("more stage loads than stage nodes over live pools and ticks");
-      if (root_loads > ticks) report("more candidate loads than ticks");
-      $display("lp-enable: window of %0d ticks from the tick in cycle %0d, %0d pools live under %0d of %0d stage nodes",
-               ticks, judged_from, $countones(live), stage_nodes_over(live), stage_nodes());
+      if (stage_urgency > nodes_over(3, live)) stage_urgency = nodes_over(3, live);
+      if (root_urgency > nodes_over(3, live) + 2) root_urgency = nodes_over(3, live) + 2;
+      stage_bound = stage_urgency + 7 * moved;
+      for (int n = 2; n < 64; n++) begin
+        if (is_stage(n) && covers(n, live)) stage_bound += tick_loads(n) * ticks;
+      end
+      root_bound = tick_loads(1) * ticks + root_urgency + 3 * moved;
+      if (stage_loads > stage_bound) report("more stage loads than the stage nodes over live pools and the ticks allow");
+      if (root_loads > root_bound) report("more candidate loads than ticks allow");
+      $display("lp-enable: window of %0d ticks from the tick in cycle %0d, %0d pools live under %0d of %0d stage nodes, %0d turn urgent",
+               ticks, judged_from, $countones(live), stage_nodes_over(live), stage_nodes(), turned);
       $display("lp-enable: loads pools %0d (bound %0d), stage nodes %0d (bound %0d), candidate %0d (bound %0d), intake entries %0d (bound 0)",
-               pool_loads, $countones(live) * ticks, stage_loads, stage_nodes_over(live) * ticks, root_loads, ticks, entry_loads);
+               pool_loads, $countones(live) * ticks, stage_loads, stage_bound, root_loads, root_bound, entry_loads);
     end else begin
-      ancestors = 0;
-      event_bound = 0;
-      for (int n = 1; n < 64; n++) begin
-        if (is_stage(n) && covers(n, single)) begin
-          ancestors++;
-          event_bound += stages_to(n) + 1;
+      // the ticks' own loads that reach into the window, from the pools live at each tick
+      echoes = 0;
+      for (int i = first - DEPTH; i < last; i++) begin
+        if (phase(window_start + i) != 0) continue;
+        others = live;
+        if (kind == COMMIT && i >= event_at || kind == ALLOCATION && i <= event_at) others[event_pool] = 1'b0;
+        for (int n = 1; n < 64; n++) begin
+          for (int k = 1; k <= DEPTH; k++) begin
+            if (is_stage(n) && covers(n, others) && tick_opens(n, k) && i + k >= first && i + k < last) echoes++;
+          end
         end
       end
+      event_bound = echoes + (kind == COMMIT ? COMMIT_LOADS : ALLOCATION_LOADS) + stage_urgency + root_urgency + 10 * moved;
+      settle = kind == COMMIT ? COMMIT_SETTLE : ALLOCATION_SETTLE;
       if (event_pool < 0) begin
         report($sformatf("no pool known for the %s", kind_name(kind)));
       end else if (event_at < 0) begin
         report($sformatf("pool %0d never loads for its %s", event_pool, kind_name(kind)));
-      end else if (event_at + DEPTH >= last) begin
-        report($sformatf("window ends within %0d cycles of the %s of pool %0d", DEPTH, kind_name(kind), event_pool));
+      end else if (event_at + settle >= last) begin
+        report($sformatf("window ends within %0d cycles of the %s of pool %0d", settle, kind_name(kind), event_pool));
+      end
+      if (stage_loads + root_loads > event_bound) begin
+        report($sformatf("%0d stage and candidate loads in the window of a %s, bound %0d", stage_loads + root_loads, kind_name(kind), event_bound));
       end
       if (kind == ALLOCATION && entry_loads > window_accepted) begin
         report($sformatf("%0d intake entry loads for %0d outcomes", entry_loads, window_accepted));
       end
-      $display("lp-enable: %s of pool %0d in cycle %0d (%0d after a tick), %0d cycles, %0d ticks: pool loads outside ticks %0d (bound 1), loads above the pool %0d of %0d stage registers (bound %0d), intake entries %0d (bound %0d)",
+      $display("lp-enable: %s of pool %0d in cycle %0d (%0d after a tick), %0d cycles, %0d ticks: pool loads outside ticks %0d (bound 1), stage and candidate loads %0d (bound %0d), intake entries %0d (bound %0d)",
                kind_name(kind), event_pool, event_at < 0 ? -1 : window_start + event_at,
-               event_at < 0 ? -1 : phase(window_start + event_at), last - first, ticks, outside_loads, event_loads,
-               ancestors, event_bound, entry_loads, kind == ALLOCATION ? window_accepted : 0);
+               event_at < 0 ? -1 : phase(window_start + event_at), last - first, ticks, outside_loads,
+               stage_loads + root_loads, event_bound, entry_loads, kind == ALLOCATION ? window_accepted : 0);
     end
 
     pool_log.delete();
@@ -524,22 +772,22 @@ module lp_enable_tb;
     judge(live, 0, kind, pool);
   endtask
 
-  // marker deposit into a stage node's key register, RTL only
+  // marker deposit into a level-2 stage node's position register, RTL only
 `ifdef LP_ENABLE_RTL
   localparam bit RTL_PATHS = 1'b1;
 
-  function automatic logic [wfu_pkg::KEY_W-1:0] stage_key(int n);
+  function automatic logic [1:0] stage_position(int n);
     case (n)
-      42: return dut.u_selector.g_node[42].g_stage.key_q;
-      43: return dut.u_selector.g_node[43].g_stage.key_q;
+      42: return dut.u_selector.g_node[42].g_stage.local_q;
+      43: return dut.u_selector.g_node[43].g_stage.local_q;
       default: return 'x;
     endcase
   endfunction
 
-  task automatic set_stage_key(int n, logic [wfu_pkg::KEY_W-1:0] value);
+  task automatic set_stage_position(int n, logic [1:0] value);
     case (n)
-      42: dut.u_selector.g_node[42].g_stage.key_q = value;
-      43: dut.u_selector.g_node[43].g_stage.key_q = value;
+      42: dut.u_selector.g_node[42].g_stage.local_q = value;
+      43: dut.u_selector.g_node[43].g_stage.local_q = value;
       default: report($sformatf("no deposit path to stage node %0d", n));
     endcase
   endtask
@@ -550,11 +798,11 @@ module lp_enable_tb;
 `else
   localparam bit RTL_PATHS = 1'b0;
 
-  function automatic logic [wfu_pkg::KEY_W-1:0] stage_key(int n);
+  function automatic logic [1:0] stage_position(int n);
     return 'x;
   endfunction
 
-  task automatic set_stage_key(int n, logic [wfu_pkg::KEY_W-1:0] value);
+  task automatic set_stage_position(int n, logic [1:0] value);
     report($sformatf("no deposit path to stage node %0d without the RTL's hierarchy", n));
   endtask
 
@@ -564,38 +812,35 @@ module lp_enable_tb;
 `endif
 
   // Idle window with some pools live. A marked node must have no live pool below it, so it
-  // keeps a marker put into its key register two tick periods before the end, which a register
-  // on the free-running clock would lose at the next edge. The marker breaks the node's own
-  // skipped-load assertion, and the simulator turns off every assertion at once, so all of them
-  // are off until the marker is taken out again. Without the RTL's hierarchy no marker is put in,
-  // and the window is judged by the gates alone.
+  // keeps a marker put into its position register two tick periods before the end. An empty
+  // level-2 stage loads position 0, so a register on the free-running clock loses the marker
+  // at the next edge. The node's valid flag stays low, so no check sees the marker. Without the
+  // RTL's hierarchy no marker is put in, and the window is judged by the gates alone.
   task automatic sparse_window(logic [POOLS-1:0] live, int marked);
-    logic [wfu_pkg::KEY_W-1:0] saved;
-    logic [wfu_pkg::KEY_W-1:0] marker;
+    logic [1:0] saved;
+    logic [1:0] marker;
 
     watching = 1'b1;
     if (marked > 0 && RTL_PATHS) begin
       if (covers(marked, live)) report($sformatf("stage node %0d has a live pool below it", marked));
       repeat ((SPARSE_TICKS - 1) * TICK_CYCLES) @(negedge clk);
-      saved = stage_key(marked);
-      marker = ~saved;
-      $assertoff;
-      set_stage_key(marked, marker);
+      saved = stage_position(marked);
+      marker = 2'b11;
+      set_stage_position(marked, marker);
       #(CORE_HALF / 4);
-      if (stage_key(marked) !== marker) report($sformatf("marker %h not in stage node %0d", marker, marked));
+      if (stage_position(marked) !== marker) report($sformatf("marker %h not in stage node %0d", marker, marked));
       repeat (2 * TICK_CYCLES) @(negedge clk);
     end else begin
       repeat ((SPARSE_TICKS + 1) * TICK_CYCLES) @(negedge clk);
     end
     watching = 1'b0;
     if (marked > 0 && RTL_PATHS) begin
-      if (stage_key(marked) !== marker) begin
-        report($sformatf("stage node %0d holds %h instead of marker %h while closed", marked, stage_key(marked), marker));
+      if (stage_position(marked) !== marker) begin
+        report($sformatf("stage node %0d holds %h instead of marker %h while closed", marked, stage_position(marked), marker));
       end else begin
         $display("lp-enable: stage node %0d kept marker %h for %0d cycles while closed", marked, marker, 2 * TICK_CYCLES);
       end
-      set_stage_key(marked, saved);
-      $asserton;
+      set_stage_position(marked, saved);
     end
     if (tick_cycle >= 0) judge(live, SPARSE_TICKS);
     $write("lp-enable: pools left");
@@ -769,7 +1014,7 @@ module lp_enable_tb;
              accepted, entry_writes, issued, returned);
 
     if (errors == 0) begin
-      $display("PASS lp-enable: no load without a live pool below or outside the %0d cycles after each tick, commit or allocation", DEPTH);
+      $display("PASS lp-enable: every stage and candidate load has one of its enable terms, and every window keeps to its bounds");
       $display("BENCH PASS");
       $finish;
     end else begin
