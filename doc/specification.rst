@@ -250,9 +250,10 @@ cycle c takes the candidate, so the candidate of c + 1 is the lesser of the
 two level-6 pools, already held in c, and it is empty only when no other pool
 is selectable.
 
-A level-2 stage compares its four leaves in every pair (six comparators), and
-the same comparisons give both its least leaf and its least leaf without its
-own pool, which it loads when it is taken. It stores only the position of its
+A level-2 stage compares its four leaves in every pair (six comparators, each
+on the two halves of the key side by side), and the same comparisons give
+both its least leaf and its least leaf without its own pool, which it loads
+when it is taken. It stores only the position of its
 pool, 2 bits, and reads the key from the pool. Leaves whose pool a stage above
 holds are left out. Level-4 and level-6 stages keep the key and compare their
 own pool, with its urgency read from the pool again, with both of their level-3
