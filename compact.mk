@@ -125,22 +125,22 @@ compact-area: compact-gds
 
 # floorplan picture of the part, spare groups marked
 .PHONY: compact-picture
-compact-picture: runs/r31_compact_floorplan.png
+compact-picture: runs/r33_compact_floorplan.png
 
-runs/r31_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_picture.py
+runs/r33_compact_floorplan.png: $(COMPACT_BUILD)/final.def flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(COMPACT_BUILD)/final.def \
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --spares 'spare_g(\d+)_' --out $@
 
-# hand-off of release 1.6: the low-power part as the 900 MHz part in the slot of release 1.1,
+# hand-off of release 1.7: the low-power part as the 900 MHz part in the slot of release 1.1,
 # the 1.0 GHz grade, and the compact part in its own slot, each in a folder of its own with its
 # manifest, and the release's manifest over the three
 # The IR lists are taken again from the sign-off run that is handed over, which may be a
 # release run made after make signoff.
 HANDOFF_ROOT := build/handoff
 HANDOFF_GRADES := 900mhz 1ghz compact
-HANDOFF_RELEASE := 1.6
-LP_HOTSPOTS := runs/r32_lp_ir_hot_spots.rst
-COMPACT_HOTSPOTS := runs/r32_compact_ir_hot_spots.rst
+HANDOFF_RELEASE := 1.7
+LP_HOTSPOTS := runs/r33_lp_ir_hot_spots.rst
+COMPACT_HOTSPOTS := runs/r33_compact_ir_hot_spots.rst
 
 .PHONY: handoff
 handoff:

@@ -69,13 +69,13 @@ $(GRADE_COMMITTED_VIEWS): views/grade-$(GRADE)/%: $(GRADE_BUILD)/views/% FORCE
 	cmp -s $< $@ || cp $< $@
 
 # IR hot spot record of the grade
-GRADE_HOTSPOTS := runs/r32_1ghz_ir_hot_spots.rst
+GRADE_HOTSPOTS := runs/r33_1ghz_ir_hot_spots.rst
 
 # floorplan picture of the grade's routed design, drawn like the README's
 .PHONY: grade-picture
-grade-picture: runs/r31_1ghz_floorplan.png
+grade-picture: runs/r33_1ghz_floorplan.png
 
-runs/r31_1ghz_floorplan.png: $(GRADE_BUILD)/final.def flow/floorplan_picture.py
+runs/r33_1ghz_floorplan.png: $(GRADE_BUILD)/final.def flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(GRADE_BUILD)/final.def --lef "$(CELL_LEFS)" --width $(FLOORPLAN_WIDTH) --out $@
 
 endif

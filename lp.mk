@@ -91,9 +91,9 @@ lp-power: lp-typical
 
 # floorplan picture of the part's routed design, drawn like the README's
 .PHONY: lp-picture
-lp-picture: runs/r31_lp_floorplan.png
+lp-picture: runs/r33_lp_floorplan.png
 
-runs/r31_lp_floorplan.png: $(LP_BUILD)/final.def flow/floorplan_picture.py
+runs/r33_lp_floorplan.png: $(LP_BUILD)/final.def flow/floorplan_picture.py
 	python3 flow/floorplan_picture.py --def $(LP_BUILD)/final.def \
 	  --lef "$(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef" --width $(FLOORPLAN_WIDTH) --out $@
 
