@@ -15,7 +15,9 @@ commit 0d084f7.
 Release 1.7
 -----------
 
-Release 1.7 holds the same three parts as release 1.6, built the same way,
+Release 1.7 is prepared and signed off from the working tree (run r33), but
+not yet built from a fresh clone or handed off. It holds the same three parts
+as release 1.6, built the same way,
 with the selector of ``mends/selector.patch`` rebuilt as a pipelined heap
 (specification, section Selector; interface, section Selection and issue).
 Each stage register holds the pool of least key below it that no stage above
@@ -969,6 +971,15 @@ Weaknesses of the project's own checks and reports, known and not mended:
   that time can leave the candidate empty. The selector test alone counts
   such cycles under random traffic but holds them to no bar; the bench sees
   none.
+- In the low-power and compact parts a level-4 stage loads in the cycle
+  after any pool below it loads, and pools load for their age at every
+  tick, although their keys change only when they turn urgent. So every
+  level-4 and level-6 stage and the candidate register load twice a tick
+  where once would do.
+- After each take from a level-2 stage, the change of the pools held above
+  its leaves opens that stage again in the next cycle, and the load it
+  repeats reaches every stage above it, four loads that change nothing.
+  ``make lp-enable`` bounds both as the RTL has them.
 - The bench's bursts of ways 0 and 1 take one order of random PCs and PCs
   rising with the pool index, and its released way-0 pools 20 random draws
   of sets and PCs; other orders are not tested.

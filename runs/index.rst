@@ -426,3 +426,15 @@ the adjusted capacity. A dash marks a figure that the stage does not give.
      - 0
      - 52,075, 52,880, 51,206 placed
      - 7,471.4, 7,509.7, 7,416.1
+   * - `r33 <r33_selector_heap.rst>`_
+     - abb65ea to 57eaede
+     - heap selector: three parts routed, signed off from the working tree with
+       ``--record``: grade PASS, compact part OPEN, low-power part FAIL on
+       ``leakage_power_mw``
+     - +17.3, +26.5, +28.0
+     - 0
+     - +8.3, +8.7, +9.7
+     - -
+     - 0
+     - 66,045, 66,281, 64,007 placed
+     - 8,490.1, 8,456.1, 8,323.3

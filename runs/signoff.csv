@@ -25,10 +25,13 @@ wfu,synth_cells,44048
 wfu,timed_endpoints,35374
 wfu,wire_length_um,338127
 wfu_1ghz,bench_divergent_merge_rate,1
-wfu_1ghz,bench_fresh_pc_divergent_merge_rate,0.999
-wfu_1ghz,bench_fresh_pc_uniform_merge_rate,0.998
+wfu_1ghz,bench_fresh_pc_divergent_merge_rate,1
+wfu_1ghz,bench_fresh_pc_uniform_merge_rate,1
 wfu_1ghz,bench_issue_rate,1
+wfu_1ghz,bench_level2_release_cycles,3
+wfu_1ghz,bench_random_release_idle_cycles,0
 wfu_1ghz,bench_set_drain_cycles,4
+wfu_1ghz,bench_subgroup_release_cycles,8
 wfu_1ghz,bench_uniform_merge_rate,1
 wfu_1ghz,bench_virus_direct_issues,0
 wfu_1ghz,bench_virus_issue_rate,1
@@ -36,24 +39,27 @@ wfu_1ghz,bench_virus_merge_rate,1
 wfu_1ghz,bench_virus_min_live_pools,126
 wfu_1ghz,bench_virus_window_end_ns,2437
 wfu_1ghz,bench_virus_window_start_ns,437
-wfu_1ghz,cell_area_um2,7509.72
+wfu_1ghz,cell_area_um2,8456.09
 wfu_1ghz,core_area_um2,15459.5
 wfu_1ghz,die_area_um2,16574.5
 wfu_1ghz,excepted_endpoints,1784
 wfu_1ghz,exceptions,15
-wfu_1ghz,hold_slack_ns,0.00876
+wfu_1ghz,hold_slack_ns,0.008713
 wfu_1ghz,max_delays_ns,1
 wfu_1ghz,period_ns,1
-wfu_1ghz,power_mw,67.7554
-wfu_1ghz,setup_slack_ns,0.033872
-wfu_1ghz,synth_cells,45543
-wfu_1ghz,timed_endpoints,36664
-wfu_1ghz,wire_length_um,363281
+wfu_1ghz,power_mw,65.6594
+wfu_1ghz,setup_slack_ns,0.026472
+wfu_1ghz,synth_cells,51687
+wfu_1ghz,timed_endpoints,31696
+wfu_1ghz,wire_length_um,445890
 wfu_compact,bench_divergent_merge_rate,1
-wfu_compact,bench_fresh_pc_divergent_merge_rate,0.998
-wfu_compact,bench_fresh_pc_uniform_merge_rate,0.998
+wfu_compact,bench_fresh_pc_divergent_merge_rate,1
+wfu_compact,bench_fresh_pc_uniform_merge_rate,1
 wfu_compact,bench_issue_rate,1
+wfu_compact,bench_level2_release_cycles,3
+wfu_compact,bench_random_release_idle_cycles,0
 wfu_compact,bench_set_drain_cycles,4
+wfu_compact,bench_subgroup_release_cycles,8
 wfu_compact,bench_uniform_merge_rate,1
 wfu_compact,bench_virus_direct_issues,0
 wfu_compact,bench_virus_issue_rate,1
@@ -61,19 +67,19 @@ wfu_compact,bench_virus_merge_rate,1
 wfu_compact,bench_virus_min_live_pools,126
 wfu_compact,bench_virus_window_end_ns,2704.2
 wfu_compact,bench_virus_window_start_ns,482.2
-wfu_compact,cell_area_um2,7416.1
+wfu_compact,cell_area_um2,8323.28
 wfu_compact,core_area_um2,12940
 wfu_compact,die_area_um2,13961.8
 wfu_compact,excepted_endpoints,1788
 wfu_compact,exceptions,15
-wfu_compact,hold_slack_ns,0.010374
+wfu_compact,hold_slack_ns,0.009659
 wfu_compact,max_delays_ns,1.111
 wfu_compact,period_ns,1.111
-wfu_compact,power_mw,59.2967
-wfu_compact,setup_slack_ns,0.020799
-wfu_compact,synth_cells,45640
-wfu_compact,timed_endpoints,36846
-wfu_compact,wire_length_um,369979
+wfu_compact,power_mw,58.6533
+wfu_compact,setup_slack_ns,0.028004
+wfu_compact,synth_cells,52858
+wfu_compact,timed_endpoints,32394
+wfu_compact,wire_length_um,401741
 wfu_compact_eco1,bench_divergent_merge_rate,1
 wfu_compact_eco1,bench_fresh_pc_divergent_merge_rate,0.937
 wfu_compact_eco1,bench_fresh_pc_uniform_merge_rate,0.924
@@ -125,10 +131,13 @@ wfu_eco1,synth_cells,43979
 wfu_eco1,timed_endpoints,35512
 wfu_eco1,wire_length_um,340483
 wfu_lp,bench_divergent_merge_rate,1
-wfu_lp,bench_fresh_pc_divergent_merge_rate,0.998
-wfu_lp,bench_fresh_pc_uniform_merge_rate,0.998
+wfu_lp,bench_fresh_pc_divergent_merge_rate,1
+wfu_lp,bench_fresh_pc_uniform_merge_rate,1
 wfu_lp,bench_issue_rate,1
+wfu_lp,bench_level2_release_cycles,3
+wfu_lp,bench_random_release_idle_cycles,0
 wfu_lp,bench_set_drain_cycles,4
+wfu_lp,bench_subgroup_release_cycles,8
 wfu_lp,bench_uniform_merge_rate,1
 wfu_lp,bench_virus_direct_issues,0
 wfu_lp,bench_virus_issue_rate,1
@@ -136,16 +145,16 @@ wfu_lp,bench_virus_merge_rate,1
 wfu_lp,bench_virus_min_live_pools,126
 wfu_lp,bench_virus_window_end_ns,2704.2
 wfu_lp,bench_virus_window_start_ns,482.2
-wfu_lp,cell_area_um2,7471.42
+wfu_lp,cell_area_um2,8490.09
 wfu_lp,core_area_um2,15459.5
 wfu_lp,die_area_um2,16574.5
 wfu_lp,excepted_endpoints,1784
 wfu_lp,exceptions,15
-wfu_lp,hold_slack_ns,0.009368
+wfu_lp,hold_slack_ns,0.008252
 wfu_lp,max_delays_ns,1.111
 wfu_lp,period_ns,1.111
-wfu_lp,power_mw,59.2827
-wfu_lp,setup_slack_ns,0.028527
-wfu_lp,synth_cells,45441
-wfu_lp,timed_endpoints,36840
-wfu_lp,wire_length_um,369899
+wfu_lp,power_mw,58.9852
+wfu_lp,setup_slack_ns,0.017287
+wfu_lp,synth_cells,53090
+wfu_lp,timed_endpoints,32388
+wfu_lp,wire_length_um,450965
